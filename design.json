@@ -26,24 +26,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dsp", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_dsp",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tb_helvite_dpd",
-    "files": ["tb/tb_helvite_dpd.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tb_helvite_dpd.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=dr1_adapt_off",
+      "+test=dr2_reset",
+      "+test=reset_dsp",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=reset_random",
+      "+test=reset_handshake",
+      "+test=dr4_delay",
+      "+test=dr6_slots",
+      "+test=load_errors"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

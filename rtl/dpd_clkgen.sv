@@ -1,0 +1,244 @@
+// Clock and reset generator
+
+module dpd_clkgen (
+  input  logic       clk_dsp,
+  input  logic       rst_n,
+  input  logic       hclk,
+  input  logic       scan_mode,
+  input  logic       scan_en,
+  input  logic       adapt_enable,
+  output logic       clk_dsp_root,
+  output logic       clk_dac_root,
+  output logic       clk_dac_gated,
+  output logic       clk_fr_root,
+  output logic       dsp_reset,
+  output logic       dac_reset,
+  output logic       fr_reset,
+  output logic [1:0] tick_phase,
+  output logic       hclk_rst_n,
+  output logic       fr_clk,
+  output logic       mon_clk,
+  output logic       dac_clk
+);
+
+  logic reset_in_n;
+
+  assign reset_in_n = rst_n | scan_mode;
+
+  // Reset synchronizers
+  logic sync_rst_n;
+
+  dpd_reset_sync u_dsp_reset_sync (
+    .clk        (clk_dsp),
+    .reset_in_n (reset_in_n),
+    .reset_out_n(sync_rst_n)
+  );
+
+  dpd_reset_sync u_hclk_reset_sync (
+    .clk        (hclk),
+    .reset_in_n (reset_in_n),
+    .reset_out_n(hclk_rst_n)
+  );
+
+  // Hold, two flops after the synchronizer
+  // hold is the only port-clock flop read on the root, and it is a
+  // synchronized level, so its capture edge needs only a hold fix.
+  logic hold_early;
+  logic hold;
+
+  always_ff @(posedge clk_dsp) begin
+    hold_early <= ~sync_rst_n;
+    hold       <= hold_early;
+  end
+
+  // Sequencer state
+  logic       run;
+  logic       divider_clear;
+  logic       closed;
+  logic       starting;
+  logic [4:0] sequence_count;
+  logic       dac_phase;
+  logic       fr_phase;
+  logic       dac_rises;
+  logic       closed_next;
+
+  // The sequencer tracks the dividers in its own phase flops on the root, so
+  // that no path runs from the early port-clocked dividers into the root.
+  assign dac_rises = ~dac_phase & (run | fr_phase);
+
+  always_ff @(posedge clk_dsp_root) begin
+    if (divider_clear) begin
+      dac_phase <= 1'b0;
+      fr_phase  <= 1'b0;
+    end else begin
+      if (run | dac_phase | fr_phase) begin
+        dac_phase <= ~dac_phase;
+      end
+      if (~dac_phase & (run | fr_phase)) begin
+        fr_phase <= ~fr_phase;
+      end
+    end
+  end
+
+  // Stop and start in whole pulses
+  always_comb begin
+    closed_next = closed;
+    if (!closed) begin
+      closed_next = hold & ~dac_rises;
+    end else if (starting && sequence_count == 5'd7) begin
+      closed_next = 1'b0;
+    end
+  end
+
+  // A start after a stop waits as long as a start after rst_n rises, so
+  // tick 0 comes 14 edges after the stop has finished at the earliest.
+  always_ff @(posedge clk_dsp_root) begin
+    closed <= closed_next;
+    if (!closed) begin
+      starting       <= 1'b0;
+      sequence_count <= '0;
+    end else if (starting) begin
+      sequence_count <= sequence_count + 5'd1;
+      if (sequence_count == 5'd7) begin
+        starting <= 1'b0;
+      end
+    end else begin
+      if (sequence_count != 5'd19) begin
+        sequence_count <= sequence_count + 5'd1;
+      end
+      if (sequence_count == 5'd11) begin
+        run <= 1'b0;
+      end
+      if (sequence_count == 5'd14) begin
+        divider_clear <= 1'b1;
+      end
+      if (sequence_count == 5'd19 && !hold) begin
+        starting       <= 1'b1;
+        sequence_count <= '0;
+        run            <= 1'b1;
+        divider_clear  <= 1'b0;
+      end
+    end
+  end
+
+  // Domain resets and forwarded clock enable
+  logic forward_enable;
+
+  always_ff @(posedge clk_dsp_root) begin
+    dsp_reset      <= closed_next;
+    dac_reset      <= closed_next;
+    fr_reset       <= closed_next;
+    forward_enable <= ~closed_next;
+  end
+
+  // Tick phase
+  always_ff @(posedge clk_dsp_root) begin
+    if (dsp_reset) begin
+      tick_phase <= 2'd3;
+    end else begin
+      tick_phase <= tick_phase + 2'd1;
+    end
+  end
+
+  // Dividers on the port clock
+  logic dac_divider;
+  logic fr_divider;
+
+  always_ff @(posedge clk_dsp) begin
+    if (divider_clear) begin
+      dac_divider <= 1'b0;
+    end else if (run | dac_divider | fr_divider) begin
+      dac_divider <= ~dac_divider;
+    end
+  end
+
+  always_ff @(posedge clk_dsp) begin
+    if (divider_clear) begin
+      fr_divider <= 1'b0;
+    end else if (~dac_divider & (run | fr_divider)) begin
+      fr_divider <= ~fr_divider;
+    end
+  end
+
+  // Roots
+  logic dsp_muxed;
+  logic dac_muxed;
+  logic dac_gated_muxed;
+  logic fr_muxed;
+  logic dac_gate_enable;
+
+  dpd_clock_mux u_dsp_mux (
+    .clk_func   (clk_dsp),
+    .clk_test   (clk_dsp),
+    .select_test(scan_mode),
+    .clk_out    (dsp_muxed)
+  );
+
+  dpd_clock_buffer u_dsp_buf (
+    .clk_in (dsp_muxed),
+    .clk_out(clk_dsp_root)
+  );
+
+  dpd_clock_mux u_dac_mux (
+    .clk_func   (dac_divider),
+    .clk_test   (clk_dsp),
+    .select_test(scan_mode),
+    .clk_out    (dac_muxed)
+  );
+
+  dpd_clock_buffer u_dac_buf (
+    .clk_in (dac_muxed),
+    .clk_out(clk_dac_root)
+  );
+
+  dpd_clock_mux u_dac_gated_mux (
+    .clk_func   (dac_divider),
+    .clk_test   (clk_dsp),
+    .select_test(scan_mode),
+    .clk_out    (dac_gated_muxed)
+  );
+
+  assign dac_gate_enable = adapt_enable | dac_reset;
+
+  dpd_clock_gate u_dac_gate (
+    .clk_in     (dac_gated_muxed),
+    .enable     (dac_gate_enable),
+    .test_enable(scan_en),
+    .clk_out    (clk_dac_gated)
+  );
+
+  dpd_clock_mux u_fr_mux (
+    .clk_func   (fr_divider),
+    .clk_test   (clk_dsp),
+    .select_test(scan_mode),
+    .clk_out    (fr_muxed)
+  );
+
+  dpd_clock_buffer u_fr_buf (
+    .clk_in (fr_muxed),
+    .clk_out(clk_fr_root)
+  );
+
+  // Forwarded clocks
+  dpd_clock_gate u_fr_clk_gate (
+    .clk_in     (clk_fr_root),
+    .enable     (forward_enable),
+    .test_enable(scan_en),
+    .clk_out    (fr_clk)
+  );
+
+  dpd_clock_gate u_mon_clk_gate (
+    .clk_in     (clk_fr_root),
+    .enable     (forward_enable),
+    .test_enable(scan_en),
+    .clk_out    (mon_clk)
+  );
+
+  dpd_clock_gate u_dac_clk_gate (
+    .clk_in     (clk_dac_root),
+    .enable     (forward_enable),
+    .test_enable(scan_en),
+    .clk_out    (dac_clk)
+  );
+
+endmodule
