@@ -468,7 +468,10 @@ taken as 0 and every AHB access to the ``clk_dsp`` side ends with ERROR. The
 ``STATUS.READY`` bit in the AHB domain shows when accesses are accepted.
 
 ``rst_n`` must be low for at least 3 ns. The sequencer completes every stop and
-start that it begins, so a longer reset changes only when tick 0 comes.
+start that it begins, so a longer reset changes only when tick 0 comes. At
+power-up the sequencer starts from an unknown state and can need up to about 50
+ticks to finish a stop, so hold ``rst_n`` low for at least 64 ``clk_dsp`` cycles
+after ``clk_dsp`` starts. Tick 0 then comes 14 edges after ``rst_n`` rises.
 
 ``ahb_hresetn``
 ~~~~~~~~~~~~~~~

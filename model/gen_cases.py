@@ -79,7 +79,7 @@ class Builder:
         self.scenario.description = description
         self.rng = random.Random(seed)
         self.seed = seed
-        self.scenario.resets = [(0, 40650)]
+        self.scenario.resets = [(0, 80650)]
         self.scenario.hresets = [(0, 8)]
         self.phases = [(0, "idle", {})]
         self.scenario.framer = self.framer

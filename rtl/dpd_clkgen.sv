@@ -64,7 +64,9 @@ module dpd_clkgen (
 
   // The sequencer tracks the dividers in its own phase flops on the root, so
   // that no path runs from the early port-clocked dividers into the root.
-  assign dac_rises = ~dac_phase & (run | fr_phase);
+  // A held divider clear means no rise, so a random power-up state with the
+  // clear set and the sequencer open still closes at the first hold.
+  assign dac_rises = ~dac_phase & (run | fr_phase) & ~divider_clear;
 
   always_ff @(posedge clk_dsp_root) begin
     if (divider_clear) begin
@@ -96,6 +98,9 @@ module dpd_clkgen (
     closed <= closed_next;
     if (!closed) begin
       starting       <= 1'b0;
+      sequence_count <= '0;
+    end else if (sequence_count > 5'd19) begin
+      // Only a power-up state counts past 19: restart the count at once
       sequence_count <= '0;
     end else if (starting) begin
       sequence_count <= sequence_count + 5'd1;
