@@ -139,7 +139,7 @@ monotonic, d(0) = 0 and d(2047) = 126. Its largest error against
 Correction
 ~~~~~~~~~~
 
-The correction depth D is the RTL parameter ``CORR_DEPTH`` (3 to 5, set to 4).
+The correction depth D is the RTL parameter ``CORR_DEPTH`` (3 to 5, set to 3).
 Each arm A has D tables T(A, k), k = 0 to D - 1, of 16 entries of 8 bits in two's
 complement, in quarter codes. The index of a code x is its top four bits,
 x >> 4. For sample n of arm A, with u(n) the inverse sine code and B the
@@ -213,8 +213,8 @@ Sixteen lanes spread over the strip cannot read one 1,024-bit table at 1 GHz,
 so the engine keeps the master copy on ``clk_dac`` and each slice keeps a
 replica on ``clk_dsp``. Every change of the master leaves the engine as an
 update message in the same ``clk_dac`` cycle. The message holds, for each of
-the 2D tables, a valid bit, a 4-bit index and the new 8-bit value (104 bits at
-D = 4). It is registered on ``clk_dac`` at tick T, crosses into ``clk_dsp`` at
+the 2D tables, a valid bit, a 4-bit index and the new 8-bit value (78 bits at
+D = 3). It is registered on ``clk_dac`` at tick T, crosses into ``clk_dsp`` at
 tick T + 1, passes two more registers of equal depth to every slice, and is
 committed in all four replicas at tick T + 4. The correction sum of cycle c
 (captured at tick c + 16) uses the replicas as committed at or before tick
@@ -561,10 +561,18 @@ the core is sqrt(A / 0.52 / 5) tall. The upright SRAMs (84.0 um) need about
 
 .. table:: Size by correction depth (first synthesis)
 
-   ==========  ======  =============  ============  ============
-   CORR_DEPTH  cells   cell area um2  core um       fits SRAMs
-   ==========  ======  =============  ============  ============
-   3           tbd     tbd            tbd           tbd
-   4           tbd     tbd            tbd           tbd
-   5           tbd     tbd            tbd           tbd
-   ==========  ======  =============  ============  ============
+   ==========  ======  ============  =============  =========  ==========
+   CORR_DEPTH  cells   without       cell and       core       fits SRAMs
+                       buffers       macro um2      height um
+   ==========  ======  ============  =============  =========  ==========
+   3           60,972  56,651        19,656         87.0       yes, 2 um
+   4           69,449  64,596        20,796         89.4       yes
+   5           77,509  72,136        21,898         91.8       yes
+   ==========  ======  ============  =============  =========  ==========
+
+The counts are Yosys's mapped cells at the SS corner, with the ten SRAMs among
+them. The macro area is 11,786 um2 of each figure. Buffers are those that ABC
+inserts, which placement removes or resizes. D = 3 comes nearest the planned
+50,000 cells, so ``CORR_DEPTH`` is 3. Taps and the cells that placement and
+clock tree synthesis add make the final area larger, and the height check is
+repeated on the floorplan.

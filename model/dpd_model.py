@@ -2,7 +2,7 @@
 
 import math
 
-CORR_DEPTH = 4
+CORR_DEPTH = 3
 TICK_PS = 1000
 HCLK_PS = 5000
 HCLK_PHASE_PS = 2300

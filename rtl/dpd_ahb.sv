@@ -1,7 +1,7 @@
 // AHB-Lite register slave
 
 module dpd_ahb #(
-  parameter int CORR_DEPTH = 4
+  parameter int CORR_DEPTH = 3
 ) (
   input  logic        hclk,
   input  logic        ahb_hresetn,

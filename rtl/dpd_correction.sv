@@ -2,7 +2,7 @@
 
 module dpd_correction #(
   parameter int SLICE      = 0,
-  parameter int CORR_DEPTH = 4
+  parameter int CORR_DEPTH = 3
 ) (
   input  logic                                 clk,
   input  logic                                 reset,

@@ -1,7 +1,7 @@
 // Adaptation engine
 
 module dpd_engine #(
-  parameter int CORR_DEPTH = 4
+  parameter int CORR_DEPTH = 3
 ) (
   input  logic                      clk_dsp_root,
   input  logic                      clk_dac_root,

@@ -1,7 +1,7 @@
 // Correction table master copy
 
 module dpd_master_tables #(
-  parameter int CORR_DEPTH = 4
+  parameter int CORR_DEPTH = 3
 ) (
   input  logic                          clk,
   input  logic [2*CORR_DEPTH*16-1:0]    write_enable,

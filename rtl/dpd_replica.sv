@@ -1,7 +1,7 @@
 // Correction table replica
 
 module dpd_replica #(
-  parameter int CORR_DEPTH = 4
+  parameter int CORR_DEPTH = 3
 ) (
   input  logic                                 clk,
   input  logic                                 reset,

@@ -2,7 +2,7 @@
 
 module dpd_slice #(
   parameter int SLICE      = 0,
-  parameter int CORR_DEPTH = 4
+  parameter int CORR_DEPTH = 3
 ) (
   input  logic                        clk_dsp_root,
   input  logic                        clk_dac_root,

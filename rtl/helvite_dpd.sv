@@ -1,7 +1,7 @@
 // Helvite-DPD transmit predistorter
 
 module helvite_dpd #(
-  parameter int CORR_DEPTH = 4
+  parameter int CORR_DEPTH = 3
 ) (
   input  logic         clk_dsp,
   input  logic         rst_n,
