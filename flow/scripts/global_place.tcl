@@ -1,0 +1,107 @@
+# Global placement
+source $::env(SCRIPTS_DIR)/load.tcl
+
+read_stage 2_3_scan.odb
+read_constraints
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Seed each unit's cells across its own channel, since the initial placement
+# otherwise pulls the engine and the AHB slave into the slices' channels
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set spans [unit_spans $::env(MACRO_HALO_X)]
+set seed 1
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [dict get $spans [unit_of $inst]] lx ux
+  set seed [expr {(1103515245 * $seed + 12345) % 2147483648}]
+  set x [expr {$lx + ($seed % 1000) * ($ux - $lx - [$master getWidth]) / 1000}]
+  set seed [expr {(1103515245 * $seed + 12345) % 2147483648}]
+  set y [expr {[$core yMin] + ($seed % 1000) * ([$core dy] - [$master getHeight]) / 1000}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Hold the AHB slave at the east end, where the wires of its handshakes would otherwise
+# pull it to the central column; the placer's fences fail here (GPL-0304) with the fixed SRAMs
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unit_of $inst] eq "u_ahb"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+
+# Place with timing weights, pins and macros fixed
+global_placement -skip_initial_place -skip_io -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Stop on a floating supply pin
+set problems 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      incr problems
+    }
+  }
+}
+
+# Stop on a macro outside the core or over another
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "ERROR: macro [$macro getName] lies outside the core"
+    incr problems
+  }
+  foreach other $macros {
+    if {$other eq $macro} {
+      continue
+    }
+    set box2 [$other getBBox]
+    if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax] && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+      puts "ERROR: macro [$macro getName] overlaps [$other getName]"
+      incr problems
+    }
+  }
+}
+
+# Stop on an unconstrained endpoint. The scan inputs of unstitched flops and
+# the forwarded clock ports, which carry generated clocks, are left out.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_text [sta::redirect_string_end]
+set unconstrained 0
+foreach line [split $setup_text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name] || [string match "*/SI" $name] || $name in {dac_clk fr_clk mon_clk}} {
+    continue
+  }
+  puts "ERROR: unconstrained endpoint $name"
+  incr unconstrained
+}
+incr problems $unconstrained
+if {$problems > 0} {
+  error "$problems placement or constraint problems"
+}
+puts "checked: supplies connected, [llength $macros] macros legal, no unconstrained endpoint"
+
+write_stage 3_1_global_place.odb
