@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow or of the testbench that decided something.
+Figures are at SS (0.63 V, 100 C) with the constraints' derates and
+uncertainty. A dash means that the stage was not reached.
+
+.. table:: Runs
+
+   ===============  ==========  ===========  ==========  =========  =========  ========  =========  ==============
+   run              commit      stage        WNS ps      TNS ps     hold ps    overflow  DRC        area um2
+   ===============  ==========  ===========  ==========  =========  =========  ========  =========  ==============
+   synth_depth      ecbf9e3     synthesis    -           -          -          -         -          19,656 (D = 3)
+   bench_powerup    cd3d7f2     testbench    -           -          -          -         -          -
+   place_d3         66282ca     placement    +61.7       0.0        -          -         -          9,555 + 11,798
+   ===============  ==========  ===========  ==========  =========  =========  ========  =========  ==============
+
+The area column gives cells and taps, plus the macros where two figures are
+given. Hold is not judged before the clock trees are built.
