@@ -78,6 +78,14 @@ set_input_delay {*}$outside -min 0 $ahb_in
 set_output_delay {*}$outside -max 2500 $ahb_out
 set_output_delay {*}$outside -min 0 $ahb_out
 
+# Scan ports have no functional budget. With scan_en held low, scan_in reaches
+# only the deselected SI pins and scan_out is read only in shift mode, so both are
+# bounded like an asynchronous input and left free for hold.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 2000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
 # Crossings between hclk and the clk_dsp family go through two-flop synchronizers
 # and four-phase handshakes, so they are bounded for setup and free for hold
 set related [get_clocks {clk_dsp clk_dac clk_dac_gated clk_fr}]

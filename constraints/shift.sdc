@@ -32,10 +32,17 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set dsp_outside [at_mean_arrival clk_dsp]
 set hclk_outside [at_mean_arrival hclk]
-set dsp_in [get_ports {rst_n fr_data[*] fr_strobe mon_data[*] scan_en scan_in[*]}]
-set dsp_out [get_ports {dac_data[*] scan_out[*]}]
+set dsp_in [get_ports {rst_n fr_data[*] fr_strobe mon_data[*] scan_en}]
+set dsp_out [get_ports {dac_data[*]}]
 set ahb_in [get_ports ahb_* -filter "direction == input"]
 set ahb_out [get_ports ahb_* -filter "direction == output"]
+
+# Scan chain 15 holds the hclk flops and the other chains shift on clk_dsp
+set dsp_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+lappend dsp_in {*}[get_ports [lmap bit $dsp_chains {format {scan_in[%d]} $bit}]]
+lappend dsp_out {*}[get_ports [lmap bit $dsp_chains {format {scan_out[%d]} $bit}]]
+lappend ahb_in {*}[get_ports {scan_in[15]}]
+lappend ahb_out {*}[get_ports {scan_out[15]}]
 set_input_delay {*}$dsp_outside -max 3000 $dsp_in
 set_input_delay {*}$dsp_outside -min 0 $dsp_in
 set_output_delay {*}$dsp_outside -max 3000 $dsp_out

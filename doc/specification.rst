@@ -470,7 +470,9 @@ taken as 0 and every AHB access to the ``clk_dsp`` side ends with ERROR. The
 ``rst_n`` must be low for at least 3 ns. The sequencer completes every stop and
 start that it begins, so a longer reset changes only when tick 0 comes. At
 power-up the sequencer starts from an unknown state and can need up to about 50
-ticks to finish a stop, so hold ``rst_n`` low for at least 64 ``clk_dsp`` cycles
+ticks to finish a stop. After 64 ticks of ``hold`` the sequencer forces its
+stopped state, which it has reached by then in any case, so that a four-state
+simulation also settles. Hold ``rst_n`` low for at least 80 ``clk_dsp`` cycles
 after ``clk_dsp`` starts. Tick 0 then comes 14 edges after ``rst_n`` rises.
 
 ``ahb_hresetn``

@@ -55,7 +55,8 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE flow-tcl flowcheck-negative synth floorplan pdn scan global_place place report early flowcheck ci-flow flow-clean
+.PHONY: FORCE flow-tcl flowcheck-negative synth floorplan pdn scan global_place place report early flowcheck ci-flow flow-clean \
+        scan-sim
 
 $(OBJECTS)/synth.stamp: FORCE
 	$(call stamp,$@,$(DESIGN_JSON) $(VERILOG_FILES) $(SCRIPTS)/synth.tcl,$(SYNTH_VARS))
@@ -66,7 +67,7 @@ $(OBJECTS)/pdn.stamp: $(RESULTS)/2_1_floorplan.odb FORCE
 $(OBJECTS)/scan.stamp: $(RESULTS)/2_2_pdn.odb FORCE
 	$(call stamp,$@,$(RESULTS)/2_2_pdn.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/scan_swap.tcl,)
 $(OBJECTS)/global_place.stamp: $(RESULTS)/2_3_scan.odb FORCE
-	$(call stamp,$@,$(RESULTS)/2_3_scan.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SDC_FUNC),$(PLACE_VARS))
+	$(call stamp,$@,$(RESULTS)/2_3_scan.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.tcl $(SDC_FUNC),$(PLACE_VARS))
 $(OBJECTS)/place.stamp: $(RESULTS)/3_1_global_place.odb FORCE
 	$(call stamp,$@,$(RESULTS)/3_1_global_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl $(SDC_FUNC),$(PLACE_VARS))
 $(OBJECTS)/report.stamp: $(RESULTS)/3_2_place.odb FORCE
@@ -124,6 +125,16 @@ ci-flow: $(RESULTS)/3_1_global_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global_place.odb --out $(BUILD_DIR)/signoff_early -j $(THREADS)
 	CHECK_LEGAL=0 $(call check_floorplan,$(RESULTS)/3_1_global_place.odb,flowcheck)
 	$(check_negative)
+
+# Shift a pattern through every scan chain of the stitched netlist
+SCAN_ODB ?= $(RESULTS)/3_1_global_place.odb
+SCAN_SIM_DIR ?= $(BUILD_DIR)/scan_sim
+scan-sim: $(SCAN_ODB)
+	@mkdir -p $(SCAN_SIM_DIR)
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_SIM_DIR)/helvite_dpd_scan.v \
+	  $(OPENROAD) -log $(LOGS)/scan_netlist.log $(FLOW_DIR)/scan/write_netlist.tcl
+	$(PYTHON) $(FLOW_DIR)/scan/scan_shift.py --netlist $(SCAN_SIM_DIR)/helvite_dpd_scan.v \
+	  --chains $(REPORTS)/scan_chains.rpt --work $(SCAN_SIM_DIR) --jobs $(THREADS)
 
 flow-clean:
 	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/objects

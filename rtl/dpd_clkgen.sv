@@ -92,11 +92,32 @@ module dpd_clkgen (
     end
   end
 
+  // Detect a long hold
+  // A stop finishes within about 50 ticks of hold, even from a random
+  // power-up state, so after 64 ticks of hold the sequencer is stopped and
+  // forcing its stopped state changes nothing. The force gives a four-state
+  // simulation known values. A shift register is used because a counter
+  // would itself start unknown.
+  logic [63:0] hold_history;
+  logic        settled_stop;
+
+  always_ff @(posedge clk_dsp_root) begin
+    hold_history <= {hold_history[62:0], hold};
+  end
+
+  assign settled_stop = hold & (&hold_history);
+
   // A start after a stop waits as long as a start after rst_n rises, so
   // tick 0 comes 14 edges after the stop has finished at the earliest.
   always_ff @(posedge clk_dsp_root) begin
     closed <= closed_next;
-    if (!closed) begin
+    if (settled_stop) begin
+      closed         <= 1'b1;
+      starting       <= 1'b0;
+      sequence_count <= 5'd19;
+      run            <= 1'b0;
+      divider_clear  <= 1'b1;
+    end else if (!closed) begin
       starting       <= 1'b0;
       sequence_count <= '0;
     end else if (sequence_count > 5'd19) begin

@@ -43,6 +43,9 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# Stitch the scan chains by location
+source $::env(SCRIPTS_DIR)/scan_stitch.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -84,16 +87,25 @@ foreach macro $macros {
   }
 }
 
-# Stop on an unconstrained endpoint. The scan inputs of unstitched flops and
-# the forwarded clock ports, which carry generated clocks, are left out.
+# Stop on an unconstrained endpoint. The forwarded clock ports, which carry
+# generated clocks, are left out. check_setup also lists the first SI of each
+# scan chain, whose only path starts at a scan_in port bounded by set_max_delay,
+# so a listed pin passes when it has a finite slack.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set setup_text [sta::redirect_string_end]
 set unconstrained 0
 foreach line [split $setup_text "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match "Warning*" $name] || [string match "*/SI" $name] || $name in {dac_clk fr_clk mon_clk}} {
+  if {$name eq "" || [string match "Warning*" $name] || $name in {dac_clk fr_clk mon_clk}} {
     continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      continue
+    }
   }
   puts "ERROR: unconstrained endpoint $name"
   incr unconstrained
