@@ -26,7 +26,8 @@ check-vt-share:
 
 check-clock-skew:
 ifeq ($(TREE_ODB),)
-	@echo "check-clock-skew: no database with clock trees under $(RESULTS), not run"
+	@echo "check-clock-skew: no database with clock trees under $(RESULTS), so skew and insertion delay can't be judged"
+	@exit 1
 else
 	CHECK_ODB=$(TREE_ODB) CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(TREE_SPEF) CHECK_REPORT=$(SKEW_REPORT) \
 	  THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) $(CHECKS_DIR)/clock_skew.tcl

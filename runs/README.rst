@@ -13,6 +13,8 @@ uncertainty. A dash means that the stage was not reached.
    synth_depth      ecbf9e3     synthesis    -           -          -          -         -          19,656 (D = 3)
    bench_powerup    cd3d7f2     testbench    -           -          -          -         -          -
    place_d3         66282ca     placement    +61.7       0.0        -          -         -          9,555 + 11,798
+   cts_first        66282ca     clock tree   -129.0      -585.0     -3.3       -         -          -
+   place_stitched   4fbb437     placement    -15.3       -15.3      -          -         -          9,616 + 11,798
    ===============  ==========  ===========  ==========  =========  =========  ========  =========  ==============
 
 The area column gives cells and taps, plus the macros where two figures are

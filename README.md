@@ -13,10 +13,10 @@ The block `helvite_dpd` is one flat level in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with on-block divide-by-2 and divide-by-4 clocks, a 5:1 strip outline
 and full scan.
 
-![Placement at CORR_DEPTH 3](runs/place_d3.png)
+![Placement at CORR_DEPTH 3](runs/place_stitched.png)
 
-The picture is the detailed placement of run `place_d3` (units in colour,
-SRAMs in grey, engine at the west end, AHB slave at the east end).
+The picture is the detailed placement of run `place_stitched` (units in
+colour, SRAMs in grey, engine at the west end, AHB slave at the east end).
 
 ## Documents
 
@@ -48,59 +48,72 @@ the floorplan check with its negative run. It takes about 15 minutes on 8
 threads.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`,
-`place`, `report`, `early`, `flowcheck`, and `make cases`, which regenerates
-`tests/cases/` from the model (`model/gen_cases.py`). Every stage saves a
+`place`, `report`, `early`, `flowcheck`, `scan-sim` (shift simulation through
+every chain), `targets-check` (utilization, aspect, SLVT share, insertion
+delay and skew, four-state power-up simulation), `cts`, `global_route`,
+`detail_route`, `final` and `signoff` (the whole `signoff run` and the
+targets), and `make cases`, which regenerates `tests/cases/` from the model
+(`model/gen_cases.py`). Every stage saves a
 database under `build/flow/results/` and reruns only when the content of
 its inputs changes.
 
 ## Status
 
-Figures are from commit 66282ca unless a row names another run.
+Figures are from commit 4fbb437 (run `place_stitched`) unless a row names
+another run.
 
 Closed:
 
 - Full-size RTL at CORR_DEPTH 3 passes its eleven testbench runs bit-exactly
   against the model, from zero, all-ones and random starts, with the design
-  review's DR-1 to DR-7 and DR-12 and DR-13 covered.
-- Coverage and mutants pass the sign-off bars.
-- The placement of the full design on the planned floorplan meets setup on
-  every clock at SS with ideal clocks.
+  review's DR-1 to DR-7, DR-12 and DR-13 covered.
+- Coverage and mutants pass the sign-off bars, and both run in CI.
+- The placement of the full design on the planned floorplan is within 5% of
+  every period at SS with ideal clocks (worst -15.3 ps on `clk_dsp`).
+- Scan chains are stitched by location into 16 chains within their clock
+  domains, and the shift simulation passes through all of them.
+- The four-state power-up simulation leaves no control output unknown.
 
 Open:
 
-- The design is not signed off. No clock tree, routing, GDS or whole `signoff
-  run` exists yet, so hold, skew, insertion delay, IR drop, DRC, LVS,
-  equivalence, crossings and gate-level simulation are all unjudged.
-- Scan chains are swapped to SDFH but not stitched, and the scan shift
-  simulation does not exist yet.
-- The domain resets leave the sequencer through one register that drives the
-  whole strip. It is the worst path of every related clock at placement and
-  must be replicated per unit before the clock trees.
+- The design is not signed off. No routed database, GDS or whole `signoff
+  run` exists yet, so hold, IR drop, DRC, LVS, equivalence, crossings and
+  gate-level simulation are unjudged. The scripts for the tree, routing and
+  GDS (`flow/route.mk`) are in, but have only been run through the clock
+  tree and into global routing, on the placement before scan stitching.
+- The first clock trees miss every insertion-delay and skew limit at SS
+  (500 to 600 ps of insertion against 350 and 420, skew up to 184 ps against
+  80, run `cts_first`). The planned balanced trunks are not built yet.
+- The domain resets leave the sequencer through one merged register that
+  drives the whole strip. It is the worst path at placement and must be
+  replicated per unit before the clock trees.
 - Placement regions are not enforced, and some cells of slices 2 and 3
   cross into the next channel.
-- Four mutant survivors remain (in `dpd_load`, `dpd_engine`, `dpd_clkgen` and
-  `dpd_window`). Each was traced to logic whose effect no input sequence that
-  the interface allows can reach: a request already low at every reset
-  release, a repeated record read whose data no update uses, a phase copy that
-  differs only in a power-up state, and a window copy whose record the fill
-  count always discards. No test was found for them.
+- Three or four mutant survivors remain, depending on the draw (in
+  `dpd_load`, `dpd_engine`, `dpd_clkgen` and `dpd_window`). Each was traced to
+  logic whose effect no input sequence that the interface allows can reach: a
+  request already low at every reset release, a repeated record read whose
+  data no update uses, a phase copy that differs only in a power-up state, and
+  a window copy whose record the fill count always discards. No test was found
+  for them.
 - STATUS.READY is not checked in the first four `hclk` cycles after a short
   `rst_n`.
+- The RTL is not frozen.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup WNS +61.7 ps on `clk_dsp` (ideal clocks) | place_d3 |
+| clock | 1.0 GHz at SS | setup WNS -15.3 ps on `clk_dsp` at placement, ideal clocks; -129.0 ps on `clk_dac` after the first trees | place_stitched, cts_first |
 | throughput | 8 samples per arm per cycle | 8.00 | bench `workload` |
 | loop latency | at most 18 ns | 10.0 ns | bench `workload` |
 | size | about 50,000 cells | 60,972 mapped, 56,651 without ABC buffers (D = 3) | synth_depth |
-| outline | 5:1 | core 448.20 x 89.64 um (5.00:1) | place_d3 |
-| utilization | 52% | 51.9% after scan swap, 53.1% after placement | place_d3 |
-| SLVT share | at most 35% | 18.1% of synthesized cells | synth_depth |
-| uncertainty, derates, port budgets | limits file | in the SDC; `signoff --early` sdc passes | CI |
-| skew | 80 ps per domain and between related clocks | not measured (no clock tree) | - |
-| insertion delay | 350 ps, 420 ps through a divider | not measured | - |
-| hold at FF | 8 ps uncertainty | not measured | - |
+| outline | 5:1 | core 448.20 x 89.64 um (5.000:1) | place_stitched |
+| utilization | 52% | 53.3% after placement | place_stitched |
+| SLVT share | at most 35% | 18.1% | place_stitched |
+| uncertainty, derates, port budgets | limits file | in the SDC; `signoff --early` sdc and constrained pass | CI |
+| skew | 80 ps per domain and between related clocks | 95 to 121 ps per domain, 109 to 184 ps between clocks at SS | cts_first |
+| insertion delay | 350 ps, 420 ps through a divider | 500 ps `clk_dsp`, 594 to 603 ps divided, at SS | cts_first |
+| hold at FF | 8 ps uncertainty | +6.8 ps worst after the first trees (placement parasitics) | cts_first |
 | static IR | 2% per rail | not measured | - |
-| signal layers | M1 to M7 | set in the flow; nothing routed | - |
+| signal layers | M1 to M7 | set in the flow; nothing routed in full | - |
