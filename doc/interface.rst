@@ -104,19 +104,19 @@ address and a write to a read-only register end with ERROR.
 
 .. table:: Register map
 
-   ===============  ======  ======  ===========  ==========================================
-   address          name    access  domain       content
-   ===============  ======  ======  ===========  ==========================================
-   0x0000           ID      RO      ``hclk``     0x4844_0001
-   0x0004           STATUS  RO      ``hclk``     bit 0 READY
-   0x0008           SCRATCH RW      ``hclk``     32 bits, reset 0 by ``ahb_hresetn``
-   0x0010           CTRL    RW      ``clk_dsp``  bit 0 LOAD
-   0x0020           ADAPT   RW      ``clk_dac``  bit 0 EN, bits 5:4 MU, bits 12:8 POS
-   0x0024           DELAY   RW      ``clk_dac``  bits 6:0 D, reset 2
-   0x0028           GAIN    RW      ``clk_dac``  bits 15:0 G
-   0x0400 - 0x07FC  TABLE   RW      ``clk_dac``  correction table entries
-   0x8000 - 0xFFFC  PATTERN RW      ``clk_dsp``  pattern SRAM words, load mode only
-   ===============  ======  ======  ===========  ==========================================
+   ===============  =======  ======  ===========  ====================================
+   address          name     access  domain       content
+   ===============  =======  ======  ===========  ====================================
+   0x0000           ID       RO      ``hclk``     0x4844_0001
+   0x0004           STATUS   RO      ``hclk``     bit 0 READY
+   0x0008           SCRATCH  RW      ``hclk``     32 bits, reset 0 by ``ahb_hresetn``
+   0x0010           CTRL     RW      ``clk_dsp``  bit 0 LOAD
+   0x0020           ADAPT    RW      ``clk_dac``  bit 0 EN, bits 5:4 MU, bits 12:8 POS
+   0x0024           DELAY    RW      ``clk_dac``  bits 6:0 D, reset 2
+   0x0028           GAIN     RW      ``clk_dac``  bits 15:0 G
+   0x0400 - 0x07FC  TABLE    RW      ``clk_dac``  correction table entries
+   0x8000 - 0xFFFC  PATTERN  RW      ``clk_dsp``  pattern SRAM words, load mode only
+   ===============  =======  ======  ===========  ====================================
 
 Unused bits read as zero and are ignored on write. Every register resets to
 zero unless the table says otherwise. ``CTRL``, ``ADAPT``, ``DELAY``, ``GAIN``

@@ -104,7 +104,7 @@ Inverse sine
 ~~~~~~~~~~~~
 
 The inverse sine maps the field f to an 8-bit code in which 128 is zero field.
-It is odd about 128. With magnitude m = |f| (0 to 2047) and sign s, the code is
+It is odd about 128. With magnitude m = abs(f) (0 to 2047) and sign s, the code is
 128 + d(m) for f > 0, 128 - d(m) for f < 0, and 128 for f = 0. d(m) is
 piecewise linear over ten segments. Segment i starts at b(i), is 2^w(i) wide,
 has value V(i) at its start in units of 1/16 code, and rises by D(i) = V(i+1) -

@@ -7,15 +7,16 @@ uncertainty. A dash means that the stage was not reached.
 
 .. table:: Runs
 
-   ===============  ==========  ===========  ==========  =========  =========  ========  =========  ==============
-   run              commit      stage        WNS ps      TNS ps     hold ps    overflow  DRC        area um2
-   ===============  ==========  ===========  ==========  =========  =========  ========  =========  ==============
-   synth_depth      ecbf9e3     synthesis    -           -          -          -         -          19,656 (D = 3)
-   bench_powerup    cd3d7f2     testbench    -           -          -          -         -          -
-   place_d3         66282ca     placement    +61.7       0.0        -          -         -          9,555 + 11,798
-   cts_first        66282ca     clock tree   -129.0      -585.0     -3.3       -         -          -
-   place_stitched   4fbb437     placement    -15.3       -15.3      -          -         -          9,616 + 11,798
-   ===============  ==========  ===========  ==========  =========  =========  ========  =========  ==============
+   ==============  =======  ============  ======  =======  =======  ========  ===  ==============
+   run             commit   stage         WNS ps  TNS ps   hold ps  overflow  DRC  area um2
+   ==============  =======  ============  ======  =======  =======  ========  ===  ==============
+   synth_depth     ecbf9e3  synthesis     -       -        -        -         -    19,656 (D = 3)
+   bench_powerup   cd3d7f2  testbench     -       -        -        -         -    -
+   place_d3        66282ca  placement     +61.7   0.0      -        -         -    9,555 + 11,798
+   cts_first       66282ca  clock tree    -129.0  -585.0   -3.3     -         -    -
+   grt_first       66282ca  global route  -71.8   -3655.0  -495.0   0         -    -
+   place_stitched  4fbb437  placement     -15.3   -15.3    -        -         -    9,616 + 11,798
+   ==============  =======  ============  ======  =======  =======  ========  ===  ==============
 
 The area column gives cells and taps, plus the macros where two figures are
 given. Hold is not judged before the clock trees are built.
