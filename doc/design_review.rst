@@ -61,7 +61,7 @@ plan. Test names are runs of the top-level testbench (``+test=NAME``).
      - Divider flop and bypass gate put the divided roots 146 ps behind ``clk_dsp``, against 80 ps of skew.
      - medium
      - Every root has the same two cells (mux and gate cell), LVT or SLVT clock cells, and a per-tree budget.
-     - The project's skew and insertion-delay script on the routed design (not built yet).
+     - The project's skew and insertion-delay check (``make targets-check``) at SS, TT and FF. The first clock trees miss it (run ``cts_first`` in runs/).
    * - DR-10
      - Rows under upright SRAMs vanish when the 5:1 outline is under 87 um tall.
      - medium
@@ -86,4 +86,4 @@ plan. Test names are runs of the top-level testbench (``+test=NAME``).
      - The engine's gated ``clk_dac`` has no bypass, so its flops do not shift at the tester's clock.
      - medium
      - Every root has a bypass mux and then a gate cell: a clock gate for the engine, a clock buffer elsewhere.
-     - Shift-mode timing (every engine flop on ``clk_dsp`` in ``shift``), and the scan shift simulation (not built yet).
+     - ``signoff run --early`` in ``shift`` in CI (every register clocked), and the scan shift simulation through all 16 chains (``make scan-sim``).
