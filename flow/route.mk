@@ -1,0 +1,59 @@
+# Flow rules from clock tree synthesis to GDS
+
+# Clock tree and repair
+HOLD_SLACK_MARGIN ?= 10
+
+# Routing
+MIN_CLK_ROUTING_LAYER ?= M4
+ROUTING_ADJUSTMENT_M2 ?= 0.30
+ROUTING_ADJUSTMENT    ?= 0.25
+DETAILED_ROUTE_END_ITERATION ?= 40
+
+# Fill and stream out
+FILL_CELLS      ?= $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+KLAYOUT_TECH    ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES       ?= $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY ?= fake.*
+
+export HOLD_SLACK_MARGIN MIN_CLK_ROUTING_LAYER ROUTING_ADJUSTMENT_M2 ROUTING_ADJUSTMENT DETAILED_ROUTE_END_ITERATION
+export FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY FLOW_HOME
+
+CTS_VARS   := THREADS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+GRT_VARS   := THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_ADJUSTMENT_M2 ROUTING_ADJUSTMENT \
+              SETUP_SLACK_MARGIN
+DRT_VARS   := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION
+FINAL_VARS := FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY
+
+.PHONY: cts global_route detail_route final route-clean
+
+$(OBJECTS)/cts.stamp: $(RESULTS)/3_2_place.odb FORCE
+	$(call stamp,$@,$(RESULTS)/3_2_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SDC_FUNC),$(CTS_VARS))
+$(OBJECTS)/global_route.stamp: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$(RESULTS)/4_cts.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(SDC_FUNC),$(GRT_VARS))
+$(OBJECTS)/detail_route.stamp: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$@,$(RESULTS)/5_1_grt.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/detail_route.tcl,$(DRT_VARS))
+$(OBJECTS)/final.stamp: $(RESULTS)/5_2_route.odb FORCE
+	$(call stamp,$@,$(RESULTS)/5_2_route.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/final.tcl,$(FINAL_VARS))
+
+# Stages
+$(RESULTS)/4_cts.odb: $(OBJECTS)/cts.stamp
+	$(OPENROAD) -log $(LOGS)/4_cts.log $(SCRIPTS)/cts.tcl
+$(RESULTS)/5_1_grt.odb: $(OBJECTS)/global_route.stamp
+	$(OPENROAD) -log $(LOGS)/5_1_grt.log $(SCRIPTS)/global_route.tcl
+$(RESULTS)/5_2_route.odb: $(OBJECTS)/detail_route.stamp
+	$(OPENROAD) -log $(LOGS)/5_2_route.log $(SCRIPTS)/detail_route.tcl
+
+# The final stage writes the database, DEF, netlist and GDS together
+$(RESULTS)/6_final.odb: $(OBJECTS)/final.stamp
+	$(OPENROAD) -log $(LOGS)/6_final.log $(SCRIPTS)/final.tcl
+$(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
+
+cts: $(RESULTS)/4_cts.odb
+global_route: $(RESULTS)/5_1_grt.odb
+detail_route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/6_final.gds
+
+route-clean:
+	rm -f $(RESULTS)/4_cts.odb $(RESULTS)/5_*.odb $(RESULTS)/6_final.* $(OBJECTS)/cts.stamp $(OBJECTS)/global_route.stamp \
+	  $(OBJECTS)/detail_route.stamp $(OBJECTS)/final.stamp
