@@ -3,8 +3,8 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
--include flow/route.mk
--include flow/signoff.mk
+include flow/route.mk
+include flow/signoff.mk
 
 help:
 	@echo "tests:  make test | bench | cases"
