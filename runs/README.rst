@@ -15,8 +15,12 @@ uncertainty. A dash means that the stage was not reached.
    place_d3        66282ca  placement     +61.7   0.0      -        -         -    9,555 + 11,798
    cts_first       66282ca  clock tree    -129.0  -585.0   -3.3     -         -    -
    grt_first       66282ca  global route  -71.8   -3655.0  -495.0   0         -    -
+   drt_first       bd6f35f  detail route  -       -        -        -         0    -
    place_stitched  4fbb437  placement     -15.3   -15.3    -        -         -    9,616 + 11,798
    ==============  =======  ============  ======  =======  =======  ========  ===  ==============
+
+Runs ``cts_first``, ``grt_first`` and ``drt_first`` start from the placement of
+``place_d3`` and use the stage scripts as committed in bd6f35f.
 
 The area column gives cells and taps, plus the macros where two figures are
 given. Hold is not judged before the clock trees are built.

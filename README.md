@@ -79,8 +79,9 @@ Open:
 - The design is not signed off. No routed database, GDS or whole `signoff
   run` exists yet, so hold, IR drop, DRC, LVS, equivalence, crossings and
   gate-level simulation are unjudged. The scripts for the tree, routing and
-  GDS (`flow/route.mk`) are in, but have only been run through the clock
-  tree and into global routing, on the placement before scan stitching.
+  GDS (`flow/route.mk`) are in. On the placement before scan stitching they
+  reached a detailed route with no router violation in 31 minutes (run
+  `drt_first`), which still carries the timing misses of the first trees.
 - The first clock trees miss every insertion-delay and skew limit at SS
   (500 to 600 ps of insertion against 350 and 420, skew up to 184 ps against
   80, run `cts_first`). The planned balanced trunks are not built yet.
