@@ -16,10 +16,11 @@ uncertainty. A dash means that the stage was not reached.
    cts_first       66282ca  clock tree    -129.0  -585.0   -3.3     -         -    -
    grt_first       66282ca  global route  -71.8   -3655.0  -495.0   0         -    -
    drt_first       bd6f35f  detail route  -       -        -        -         0    -
+   signoff_first   bd6f35f  signoff       +11.8   -        -115.0   0         0    -
    place_stitched  4fbb437  placement     -15.3   -15.3    -        -         -    9,616 + 11,798
    ==============  =======  ============  ======  =======  =======  ========  ===  ==============
 
-Runs ``cts_first``, ``grt_first`` and ``drt_first`` start from the placement of
+Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
 ``place_d3`` and use the stage scripts as committed in bd6f35f.
 
 The area column gives cells and taps, plus the macros where two figures are

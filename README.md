@@ -76,12 +76,15 @@ Closed:
 
 Open:
 
-- The design is not signed off. No routed database, GDS or whole `signoff
-  run` exists yet, so hold, IR drop, DRC, LVS, equivalence, crossings and
-  gate-level simulation are unjudged. The scripts for the tree, routing and
-  GDS (`flow/route.mk`) are in. On the placement before scan stitching they
-  reached a detailed route with no router violation in 31 minutes (run
-  `drt_first`), which still carries the timing misses of the first trees.
+- The design is not signed off. One whole `signoff run` on a trial route
+  (run `signoff_first`, from the placement before scan stitching) gave
+  SIGNOFF FAIL with 20 checks passed (routing, DRC, LVS, IR drop 1.23%,
+  equivalence, gate-level simulation among them) and 9 failed: slack
+  (`dac_data` hold -115 to -145 ps, shift-mode `scan_en`), clocks (gated nets
+  without trees), electrical (post-route slew), structure and constrained
+  (unstitched scan in that placement), crossings (no list yet), exceptions,
+  rtl (netlist older than the RTL) and record. The misses are not yet rows in
+  `signoff/pending`.
 - The first clock trees miss every insertion-delay and skew limit at SS
   (500 to 600 ps of insertion against 350 and 420, skew up to 184 ps against
   80, run `cts_first`). The planned balanced trunks are not built yet.
@@ -105,7 +108,7 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup WNS -15.3 ps on `clk_dsp` at placement, ideal clocks; -129.0 ps on `clk_dac` after the first trees | place_stitched, cts_first |
+| clock | 1.0 GHz at SS | setup -15.3 ps on `clk_dsp` at placement (ideal clocks); +11.8 ps at SS on the trial route; hold misses on `dac_data` | place_stitched, signoff_first |
 | throughput | 8 samples per arm per cycle | 8.00 | bench `workload` |
 | loop latency | at most 18 ns | 10.0 ns | bench `workload` |
 | size | about 50,000 cells | 60,972 mapped, 56,651 without ABC buffers (D = 3) | synth_depth |
@@ -116,5 +119,7 @@ Open:
 | skew | 80 ps per domain and between related clocks | 95 to 121 ps per domain, 109 to 184 ps between clocks at SS | cts_first |
 | insertion delay | 350 ps, 420 ps through a divider | 500 ps `clk_dsp`, 594 to 603 ps divided, at SS | cts_first |
 | hold at FF | 8 ps uncertainty | +6.8 ps worst after the first trees (placement parasitics) | cts_first |
-| static IR | 2% per rail | not measured | - |
-| signal layers | M1 to M7 | set in the flow; nothing routed in full | - |
+| static IR | 2% per rail | 1.23% | signoff_first |
+| signal layers | M1 to M7 | no signal wire above M7 | drt_first |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | signoff_first |
+| power | workload | 88.7 mW | signoff_first |
