@@ -3,6 +3,7 @@
   "files": [
     "rtl/dpd_sync.sv",
     "rtl/dpd_reset_sync.sv",
+    "rtl/dpd_reset_copy.sv",
     "rtl/dpd_clock_gate.sv",
     "rtl/dpd_clock_mux.sv",
     "rtl/dpd_clock_buffer.sv",

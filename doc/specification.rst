@@ -352,7 +352,9 @@ Clocks
    ========  ==========  ==================================================
 
 The clock generator sits in the central column over the ``clk_dsp`` pin. The
-two divider flops are clocked from the ``clk_dsp`` port net. The ``clk_dac``
+pin feeds one clock buffer, the port clock buffer, and nothing else: the two
+divider flops, the reset synchronizer, the sequencer's port-clock flops and
+both inputs of every root mux are clocked from its output, the port clock. The ``clk_dac``
 divider toggles on every tick. The ``clk_fr`` divider toggles only on the ticks
 at which ``clk_dac`` rises, so every ``clk_fr`` edge coincides with a rising
 ``clk_dac`` edge, as the constraints' waveforms assume.
@@ -424,7 +426,7 @@ flop has an asynchronous reset.
 ~~~~~~~~~
 
 ``rst_n`` asserts asynchronously. It clears a two-flop synchronizer on the
-``clk_dsp`` port clock at once, and the synchronizer's output feeds only two
+port clock at once, and the synchronizer's output feeds only two
 further ``clk_dsp`` flops. Everything else (dividers, sequencer, clock gates,
 synchronous resets) is driven from the second of these, ``hold``. A second
 two-flop synchronizer on ``hclk`` is also cleared at once, so the AHB side sees
@@ -466,6 +468,14 @@ messages, message i (i = 0 to 15) at tick 2i with every table valid, index i
 and value 0. The last commits at tick 34. Until then the correction sum is
 taken as 0 and every AHB access to the ``clk_dsp`` side ends with ERROR. The
 ``STATUS.READY`` bit in the AHB domain shows when accesses are accepted.
+
+Each domain's synchronous reset leaves the sequencer through one register per
+unit, all loaded from the same next-state signal at the same tick: nine copies
+for ``clk_dsp`` (the generator, the update broadcast, ingress, load, slices 0
+to 3 and the engine), six for ``clk_dac`` (the generator, slices 0 to 3 and
+the engine) and two for ``clk_fr`` (ingress and the engine). The copies are
+equal in every cycle, so the design behaves as with one register per domain;
+each copy is placed near its unit and drives only that unit's flops.
 
 ``rst_n`` must be low for at least 3 ns. The sequencer completes every stop and
 start that it begins, so a longer reset changes only when tick 0 comes. At

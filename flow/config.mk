@@ -36,7 +36,7 @@ LATCH_MAP_FILE   ?= $(PLATFORM_DIR)/yoSys/cells_latch_L.v
 TIEHI_CELL       ?= TIEHIx1_ASAP7_75t_L H
 TIELO_CELL       ?= TIELOx1_ASAP7_75t_L L
 MIN_BUF_CELL     ?= BUFx2_ASAP7_75t_L A Y
-KEEP_UNITS       ?= dpd_clkgen dpd_ingress dpd_load dpd_slice dpd_engine dpd_ahb
+KEEP_UNITS       ?= dpd_reset_copy dpd_clkgen dpd_ingress dpd_load dpd_slice dpd_engine dpd_ahb
 
 # Floorplan
 CORE_UTILIZATION ?= 52

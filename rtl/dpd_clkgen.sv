@@ -1,6 +1,10 @@
 // Clock and reset generator
 
-module dpd_clkgen (
+module dpd_clkgen #(
+  parameter int DSP_RESETS = 1,
+  parameter int DAC_RESETS = 1,
+  parameter int FR_RESETS  = 1
+) (
   input  logic       clk_dsp,
   input  logic       rst_n,
   input  logic       hclk,
@@ -11,15 +15,24 @@ module dpd_clkgen (
   output logic       clk_dac_root,
   output logic       clk_dac_gated,
   output logic       clk_fr_root,
-  output logic       dsp_reset,
-  output logic       dac_reset,
-  output logic       fr_reset,
+  output logic [DSP_RESETS-1:0] dsp_reset,
+  output logic [DAC_RESETS-1:0] dac_reset,
+  output logic [FR_RESETS-1:0]  fr_reset,
   output logic [1:0] tick_phase,
   output logic       hclk_rst_n,
   output logic       fr_clk,
   output logic       mon_clk,
   output logic       dac_clk
 );
+
+  // Port clock buffer: the dividers, the sequencer and the root muxes take
+  // clk_dsp behind this one cell, so that no register hangs on the port.
+  logic clk_dsp_port;
+
+  dpd_clock_buffer u_port_buf (
+    .clk_in (clk_dsp),
+    .clk_out(clk_dsp_port)
+  );
 
   logic reset_in_n;
 
@@ -29,7 +42,7 @@ module dpd_clkgen (
   logic sync_rst_n;
 
   dpd_reset_sync u_dsp_reset_sync (
-    .clk        (clk_dsp),
+    .clk        (clk_dsp_port),
     .reset_in_n (reset_in_n),
     .reset_out_n(sync_rst_n)
   );
@@ -46,7 +59,7 @@ module dpd_clkgen (
   logic hold_early;
   logic hold;
 
-  always_ff @(posedge clk_dsp) begin
+  always_ff @(posedge clk_dsp_port) begin
     hold_early <= ~sync_rst_n;
     hold       <= hold_early;
   end
@@ -151,15 +164,39 @@ module dpd_clkgen (
   logic forward_enable;
 
   always_ff @(posedge clk_dsp_root) begin
-    dsp_reset      <= closed_next;
-    dac_reset      <= closed_next;
-    fr_reset       <= closed_next;
     forward_enable <= ~closed_next;
+  end
+
+  // One register per copy of each domain reset, so that each unit has its own
+  // copy, placed near it. dpd_reset_copy keeps its hierarchy through
+  // synthesis, which stops the copies from being merged into one register.
+  for (genvar i = 0; i < DSP_RESETS; i++) begin : g_dsp_reset
+    dpd_reset_copy u_copy (
+      .clk(clk_dsp_root),
+      .d  (closed_next),
+      .q  (dsp_reset[i])
+    );
+  end
+
+  for (genvar i = 0; i < DAC_RESETS; i++) begin : g_dac_reset
+    dpd_reset_copy u_copy (
+      .clk(clk_dsp_root),
+      .d  (closed_next),
+      .q  (dac_reset[i])
+    );
+  end
+
+  for (genvar i = 0; i < FR_RESETS; i++) begin : g_fr_reset
+    dpd_reset_copy u_copy (
+      .clk(clk_dsp_root),
+      .d  (closed_next),
+      .q  (fr_reset[i])
+    );
   end
 
   // Tick phase
   always_ff @(posedge clk_dsp_root) begin
-    if (dsp_reset) begin
+    if (dsp_reset[0]) begin
       tick_phase <= 2'd3;
     end else begin
       tick_phase <= tick_phase + 2'd1;
@@ -170,7 +207,7 @@ module dpd_clkgen (
   logic dac_divider;
   logic fr_divider;
 
-  always_ff @(posedge clk_dsp) begin
+  always_ff @(posedge clk_dsp_port) begin
     if (divider_clear) begin
       dac_divider <= 1'b0;
     end else if (run | dac_divider | fr_divider) begin
@@ -178,7 +215,7 @@ module dpd_clkgen (
     end
   end
 
-  always_ff @(posedge clk_dsp) begin
+  always_ff @(posedge clk_dsp_port) begin
     if (divider_clear) begin
       fr_divider <= 1'b0;
     end else if (~dac_divider & (run | fr_divider)) begin
@@ -194,8 +231,8 @@ module dpd_clkgen (
   logic dac_gate_enable;
 
   dpd_clock_mux u_dsp_mux (
-    .clk_func   (clk_dsp),
-    .clk_test   (clk_dsp),
+    .clk_func   (clk_dsp_port),
+    .clk_test   (clk_dsp_port),
     .select_test(scan_mode),
     .clk_out    (dsp_muxed)
   );
@@ -207,7 +244,7 @@ module dpd_clkgen (
 
   dpd_clock_mux u_dac_mux (
     .clk_func   (dac_divider),
-    .clk_test   (clk_dsp),
+    .clk_test   (clk_dsp_port),
     .select_test(scan_mode),
     .clk_out    (dac_muxed)
   );
@@ -219,12 +256,12 @@ module dpd_clkgen (
 
   dpd_clock_mux u_dac_gated_mux (
     .clk_func   (dac_divider),
-    .clk_test   (clk_dsp),
+    .clk_test   (clk_dsp_port),
     .select_test(scan_mode),
     .clk_out    (dac_gated_muxed)
   );
 
-  assign dac_gate_enable = adapt_enable | dac_reset;
+  assign dac_gate_enable = adapt_enable | dac_reset[0];
 
   dpd_clock_gate u_dac_gate (
     .clk_in     (dac_gated_muxed),
@@ -235,7 +272,7 @@ module dpd_clkgen (
 
   dpd_clock_mux u_fr_mux (
     .clk_func   (fr_divider),
-    .clk_test   (clk_dsp),
+    .clk_test   (clk_dsp_port),
     .select_test(scan_mode),
     .clk_out    (fr_muxed)
   );

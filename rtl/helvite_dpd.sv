@@ -40,14 +40,25 @@ module helvite_dpd #(
   logic       clk_dac_root;
   logic       clk_dac_gated;
   logic       clk_fr_root;
-  logic       dsp_reset;
-  logic       dac_reset;
-  logic       fr_reset;
+  // Domain reset copies, one per unit: dsp_reset[0] and dac_reset[0] stay in
+  // the generator, dsp_reset[1] is the update broadcast's, then ingress, load,
+  // slices 0 to 3 and the engine.
+  localparam int DSP_RESETS = 9;
+  localparam int DAC_RESETS = 6;
+  localparam int FR_RESETS  = 2;
+
+  logic [DSP_RESETS-1:0] dsp_reset;
+  logic [DAC_RESETS-1:0] dac_reset;
+  logic [FR_RESETS-1:0]  fr_reset;
   logic [1:0] tick_phase;
   logic       hclk_rst_n;
   logic       adapt_enable;
 
-  dpd_clkgen u_clkgen (
+  dpd_clkgen #(
+    .DSP_RESETS(DSP_RESETS),
+    .DAC_RESETS(DAC_RESETS),
+    .FR_RESETS (FR_RESETS)
+  ) u_clkgen (
     .clk_dsp      (clk_dsp),
     .rst_n        (rst_n),
     .hclk         (hclk),
@@ -74,9 +85,9 @@ module helvite_dpd #(
 
   dpd_ingress u_ingress (
     .clk_fr_root  (clk_fr_root),
-    .fr_reset     (fr_reset),
+    .fr_reset     (fr_reset[0]),
     .clk_dsp_root (clk_dsp_root),
-    .dsp_reset    (dsp_reset),
+    .dsp_reset    (dsp_reset[2]),
     .tick_phase   (tick_phase),
     .fr_data      (fr_data),
     .fr_strobe    (fr_strobe),
@@ -104,7 +115,7 @@ module helvite_dpd #(
 
   dpd_load u_load (
     .clk_dsp_root   (clk_dsp_root),
-    .dsp_reset      (dsp_reset),
+    .dsp_reset      (dsp_reset[3]),
     .symbols        (symbols),
     .symbols_valid  (symbols_valid),
     .dsp_hs_req     (dsp_hs_req),
@@ -130,7 +141,7 @@ module helvite_dpd #(
   logic [MESSAGE_WIDTH-1:0] update_bcast;
 
   always_ff @(posedge clk_dsp_root) begin
-    if (dsp_reset) begin
+    if (dsp_reset[1]) begin
       update_bcast <= '0;
     end else begin
       update_bcast <= update_dsp;
@@ -151,8 +162,8 @@ module helvite_dpd #(
   ) u_slice0 (
     .clk_dsp_root   (clk_dsp_root),
     .clk_dac_root   (clk_dac_root),
-    .dsp_reset      (dsp_reset),
-    .dac_reset      (dac_reset),
+    .dsp_reset      (dsp_reset[4]),
+    .dac_reset      (dac_reset[1]),
     .tick_phase     (tick_phase),
     .load_mode      (load_mode),
     .pattern_address(pattern_address),
@@ -178,8 +189,8 @@ module helvite_dpd #(
   ) u_slice1 (
     .clk_dsp_root   (clk_dsp_root),
     .clk_dac_root   (clk_dac_root),
-    .dsp_reset      (dsp_reset),
-    .dac_reset      (dac_reset),
+    .dsp_reset      (dsp_reset[5]),
+    .dac_reset      (dac_reset[2]),
     .tick_phase     (tick_phase),
     .load_mode      (load_mode),
     .pattern_address(pattern_address),
@@ -205,8 +216,8 @@ module helvite_dpd #(
   ) u_slice2 (
     .clk_dsp_root   (clk_dsp_root),
     .clk_dac_root   (clk_dac_root),
-    .dsp_reset      (dsp_reset),
-    .dac_reset      (dac_reset),
+    .dsp_reset      (dsp_reset[6]),
+    .dac_reset      (dac_reset[3]),
     .tick_phase     (tick_phase),
     .load_mode      (load_mode),
     .pattern_address(pattern_address),
@@ -232,8 +243,8 @@ module helvite_dpd #(
   ) u_slice3 (
     .clk_dsp_root   (clk_dsp_root),
     .clk_dac_root   (clk_dac_root),
-    .dsp_reset      (dsp_reset),
-    .dac_reset      (dac_reset),
+    .dsp_reset      (dsp_reset[7]),
+    .dac_reset      (dac_reset[4]),
     .tick_phase     (tick_phase),
     .load_mode      (load_mode),
     .pattern_address(pattern_address),
@@ -278,9 +289,9 @@ module helvite_dpd #(
     .clk_dac_root (clk_dac_root),
     .clk_dac_gated(clk_dac_gated),
     .clk_fr_root  (clk_fr_root),
-    .dsp_reset    (dsp_reset),
-    .dac_reset    (dac_reset),
-    .fr_reset     (fr_reset),
+    .dsp_reset    (dsp_reset[8]),
+    .dac_reset    (dac_reset[5]),
+    .fr_reset     (fr_reset[1]),
     .tick_phase   (tick_phase),
     .mon_data     (mon_data),
     .window_in    (window_in),
