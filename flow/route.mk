@@ -20,15 +20,18 @@ export HOLD_SLACK_MARGIN MIN_CLK_ROUTING_LAYER ROUTING_ADJUSTMENT_M2 ROUTING_ADJ
 export FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY FLOW_HOME
 
 CTS_VARS   := THREADS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+HOLD_VARS  := THREADS HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 GRT_VARS   := THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_ADJUSTMENT_M2 ROUTING_ADJUSTMENT \
               SETUP_SLACK_MARGIN
 DRT_VARS   := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION
 FINAL_VARS := FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY
 
-.PHONY: cts global_route detail_route final route-clean
+.PHONY: cts hold global_route detail_route final route-clean
 
 $(OBJECTS)/cts.stamp: $(RESULTS)/3_2_place.odb FORCE
 	$(call stamp,$@,$(RESULTS)/3_2_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SDC_FUNC),$(CTS_VARS))
+$(OBJECTS)/hold.stamp: $(RESULTS)/4_1_cts.odb FORCE
+	$(call stamp,$@,$(RESULTS)/4_1_cts.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/hold.tcl $(SDC_FUNC) $(SDC_SHIFT),$(HOLD_VARS))
 $(OBJECTS)/global_route.stamp: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$@,$(RESULTS)/4_cts.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(SDC_FUNC),$(GRT_VARS))
 $(OBJECTS)/detail_route.stamp: $(RESULTS)/5_1_grt.odb FORCE
@@ -37,8 +40,15 @@ $(OBJECTS)/final.stamp: $(RESULTS)/5_2_route.odb FORCE
 	$(call stamp,$@,$(RESULTS)/5_2_route.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/final.tcl,$(FINAL_VARS))
 
 # Stages
-$(RESULTS)/4_cts.odb: $(OBJECTS)/cts.stamp
-	$(OPENROAD) -log $(LOGS)/4_cts.log $(SCRIPTS)/cts.tcl
+$(RESULTS)/4_1_cts.odb: $(OBJECTS)/cts.stamp
+	$(OPENROAD) -log $(LOGS)/4_1_cts.log $(SCRIPTS)/cts.tcl
+
+# Hold at the fast corner alone, first in func, then in shift
+$(RESULTS)/4_cts.odb: $(OBJECTS)/hold.stamp
+	HOLD_SDC=$(SDC_FUNC) HOLD_IN=4_1_cts.odb HOLD_OUT=4_2_hold_func.odb \
+	  $(OPENROAD) -log $(LOGS)/4_2_hold_func.log $(SCRIPTS)/hold.tcl
+	HOLD_SDC=$(SDC_SHIFT) HOLD_IN=4_2_hold_func.odb HOLD_OUT=4_cts.odb \
+	  $(OPENROAD) -log $(LOGS)/4_3_hold_shift.log $(SCRIPTS)/hold.tcl
 $(RESULTS)/5_1_grt.odb: $(OBJECTS)/global_route.stamp
 	$(OPENROAD) -log $(LOGS)/5_1_grt.log $(SCRIPTS)/global_route.tcl
 $(RESULTS)/5_2_route.odb: $(OBJECTS)/detail_route.stamp
@@ -50,10 +60,11 @@ $(RESULTS)/6_final.odb: $(OBJECTS)/final.stamp
 $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
 
 cts: $(RESULTS)/4_cts.odb
+hold: $(RESULTS)/4_cts.odb
 global_route: $(RESULTS)/5_1_grt.odb
 detail_route: $(RESULTS)/5_2_route.odb
 final: $(RESULTS)/6_final.gds
 
 route-clean:
-	rm -f $(RESULTS)/4_cts.odb $(RESULTS)/5_*.odb $(RESULTS)/6_final.* $(OBJECTS)/cts.stamp $(OBJECTS)/global_route.stamp \
+	rm -f $(RESULTS)/4_*.odb $(RESULTS)/5_*.odb $(RESULTS)/6_final.* $(OBJECTS)/cts.stamp $(OBJECTS)/hold.stamp $(OBJECTS)/global_route.stamp \
 	  $(OBJECTS)/detail_route.stamp $(OBJECTS)/final.stamp

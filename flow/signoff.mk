@@ -3,6 +3,9 @@
 CHECKS_DIR     := $(FLOW_DIR)/checks
 CHECKS_BUILD   ?= build/checks
 CHECK_THREADS  ?= 4
+SIGNOFF_JOBS   ?= 8
+# Extra flags for the whole run, such as --record to renew runs/signoff.csv
+SIGNOFF_FLAGS  ?=
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 # The final database once it exists, else the placement
@@ -56,6 +59,6 @@ targets-check-negative:
 # Full sign-off on the final layout, then the project's own checks even when it fails
 signoff: final
 	@mkdir -p $(CHECKS_BUILD)
-	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8; echo $$? > $(CHECKS_BUILD)/signoff.status
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(CHECKS_BUILD)/signoff.status
 	$(MAKE) targets-check
 	@test "$$(cat $(CHECKS_BUILD)/signoff.status)" = 0 || { echo "signoff: the signoff run failed"; exit 1; }

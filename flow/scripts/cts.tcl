@@ -42,8 +42,31 @@ proc port_driver {port} {
   error "port $port has no driving cell"
 }
 
-# Keep the engine's clock gate at the generator, so that every root leaves from there
-place_beside u_clkgen.u_dac_gate.u_cell [$block findInst u_clkgen.u_dac_gated_mux.u_cell]
+# Place a cell at a point, for legalization to settle
+proc place_at {name x y} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Stack the port clock buffer and each root's mux and gate cell in the rows over
+# the clk_dsp pin, at the central column, so that every root leaves from there
+# and no root pays for a long wire between its mux and its gate cell
+set pin_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_ly [[$block getCoreArea] yMin]
+set step [expr {round(0.54 * [$block getDbUnitsPerMicron])}]
+place_at u_clkgen.u_port_buf.u_cell [expr {$pin_x - 2 * $step}] [expr {$core_ly + $row_height}]
+set row 2
+foreach {mux gate} {u_dsp_mux u_dsp_buf u_dac_mux u_dac_buf u_dac_gated_mux u_dac_gate u_fr_mux u_fr_buf} {
+  place_at u_clkgen.$mux.u_cell [expr {$pin_x - 3 * $step}] [expr {$core_ly + $row * $row_height}]
+  place_beside u_clkgen.$gate.u_cell [$block findInst u_clkgen.$mux.u_cell]
+  incr row
+}
 
 # Put each forwarded clock gate beside its port buffer, so that it is a leaf at the port
 place_beside u_clkgen.u_dac_clk_gate.u_cell [port_driver dac_clk]
@@ -81,6 +104,22 @@ set_cts_config -skip_nets $skipped
 # Build a tree from each root at the generator, and one for hclk. The clk_dsp port
 # net stays out, since balancing it against the trees below would delay the dividers.
 set roots {clk_dsp_root clk_dac_root clk_dac_gated clk_fr_root hclk}
+
+# With a list of nets, the tree builder builds below a clock gate only where the
+# gate's output is listed: list every gate that synthesis inferred
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [$net getName] in $skipped || [$net getName] in $roots} {
+    continue
+  }
+  lappend gated [$net getName]
+}
+puts "[llength $gated] gated clock nets get trees of their own"
+lappend roots {*}$gated
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
              BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 repair_clock_inverters
@@ -168,15 +207,12 @@ puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Leave the DAC outputs out of hold repair. With two corners in one session, dac_clk
-# gets the slow corner's latency in fast-corner hold checks, so they read about 450 ps
-# short and would be padded into setup misses. Their hold is judged one corner at a time.
-set_false_path -hold -to [get_ports {dac_data[*]}]
-
-# Repair setup and hold at both corners
+# Repair setup at both corners. Hold is repaired in the next stage, at the fast
+# corner alone: with two corners in one session a divided or forwarded clock gets
+# the slow corner's latency up to its divider in fast-corner checks too: here that
+# read 6,182 hold misses of up to -539 ps, the record SRAM's write data among them.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
   -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize
 detailed_placement
@@ -208,4 +244,4 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "wrote $reports/4_cts_timing.rpt"
 
-write_stage 4_cts.odb
+write_stage 4_1_cts.odb

@@ -34,8 +34,10 @@ report_worst_slack -min -digits 1
 # repaired after the tree and is not repeated here, because in this two-corner session
 # hold repair pads the record SRAMs' write data into setup misses at SS (the divided
 # clock's latency mixes the corners), so hold is judged one corner at a time.
+# Slew is repaired to 80% of each limit: the first sign-off run found 116 pins up to
+# 0.47 ns at SS against 0.32 after detailed routing, where the repair had aimed at the limit
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
