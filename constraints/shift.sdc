@@ -59,11 +59,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
 
-# scan_en also reaches the SE pins of the hclk flops of chain 15: the tester drives
-# it against hclk there, so time it against hclk and not across the crossing bound
-set_input_delay {*}$hclk_outside -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk_dsp] -through [get_ports scan_en] -to [get_clocks hclk] \
-  -comment "scan_en is timed against hclk at the hclk flops"
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_dsp] \
-  -comment "scan_en is timed against clk_dsp at the clk_dsp flops"
+# scan_en also reaches the SE pins of the hclk flops of chain 15. The tester
+# drives it against clk_dsp and holds it for many tester cycles, so there it is
+# bounded like a crossing: within one 10 ns tester cycle, less 2 ns for the
+# tester's skew between its two clocks. The clk_dsp-to-hclk bound above would
+# count the 3 ns input budget into its 2 ns and fail on a static signal.
+set_max_delay 8000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]

@@ -588,3 +588,15 @@ inserts, which placement removes or resizes. D = 3 comes nearest the planned
 50,000 cells, so ``CORR_DEPTH`` is 3. Taps and the cells that placement and
 clock tree synthesis add make the final area larger, and the height check is
 repeated on the floorplan.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 1a69ecd (per-unit reset copies and the port
+clock buffer), with ``CORR_DEPTH`` 3. That RTL synthesizes to 61,187 mapped
+cells with the ten SRAMs (56,870 logic cells without ABC's buffers, as
+sign-off counts them) and 19,701.5 um2 of cell and macro area, of which the
+macros take 11,797.6 um2. The floorplan sizes the core for 52% utilization at
+5:1 from that area: 449.55 x 89.91 um (5.000:1), die 453.87 x 94.23 um, and
+the upright SRAMs fit its height. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.

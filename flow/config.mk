@@ -17,6 +17,7 @@ CORNER_LIBS       = $(foreach vt,$(VT_LIST),\
 MACRO_LIBS        = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 SLOW_LIBS        := $(call CORNER_LIBS,SS) $(MACRO_LIBS)
 FAST_LIBS        := $(call CORNER_LIBS,FF) $(MACRO_LIBS)
+TYP_LIBS         := $(call CORNER_LIBS,TT) $(MACRO_LIBS)
 TECH_LEF         := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS          := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -1,7 +1,7 @@
 # Fill and stream out
 source $::env(SCRIPTS_DIR)/load.tcl
 
-read_stage 5_2_route.odb
+read_stage 5_3_eco.odb
 
 # Fill the empty sites. Decap cells stay out, because their M1 shapes can break
 # spacing to wires that are already routed.

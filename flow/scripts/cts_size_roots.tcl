@@ -1,0 +1,50 @@
+# Root path sizing for the clock tree stage (run cts_sized)
+#
+# Sourced by cts.tcl after the root cells are stacked over the clk_dsp pin and
+# before the tree is built, where it uses cts.tcl's $block, $step and
+# place_beside. It is not wired into the flow yet: run cts_sized judged it at the
+# tree and at global route, and the signed-off layout was built without it.
+
+# Size the root path up. As synthesized, the port buffer and root buffers are
+# BUFx4, the divider flops SDFHx1 and their output inverters INVx1, which put the
+# roots 220 ps (clk_dsp) to 370 ps (clk_dac) after the pin at SS. Swapping in
+# larger cells of the same function changes no logic.
+proc resize {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} {
+    error "can't resize $name to $master"
+  }
+  $inst swapMaster $cell
+  puts "resized $name to $master"
+}
+
+# The cell that drives an input pin's net
+proc driver_of {iterm} {
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driving cell"
+}
+
+resize u_clkgen.u_port_buf.u_cell BUFx16f_ASAP7_75t_SL
+foreach buffer {u_dsp_buf u_dac_buf u_fr_buf} {
+  resize u_clkgen.$buffer.u_cell BUFx16f_ASAP7_75t_SL
+}
+resize u_clkgen.u_dac_gate.u_cell ICGx4_ASAP7_75t_R
+
+# Each divider's flop and inverter go beside its root mux, west of it
+foreach mux {u_dac_mux u_fr_mux} {
+  set mux_inst [$block findInst u_clkgen.$mux.u_cell]
+  set inverter [driver_of [$mux_inst findITerm A1]]
+  set flop [driver_of [$inverter findITerm A]]
+  puts "divider of $mux: [$flop getName] through [$inverter getName]"
+  resize [$inverter getName] INVx8_ASAP7_75t_SL
+  resize [$flop getName] SDFHx4_ASAP7_75t_L
+  lassign [$mux_inst getLocation] mux_x mux_y
+  $flop setLocation [expr {$mux_x - 3 * $step - [[$flop getMaster] getWidth]}] $mux_y
+  $flop setPlacementStatus PLACED
+  place_beside [$inverter getName] $flop
+}
