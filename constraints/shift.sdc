@@ -32,7 +32,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set dsp_outside [at_mean_arrival clk_dsp]
 set hclk_outside [at_mean_arrival hclk]
-set dsp_in [get_ports {rst_n fr_data[*] fr_strobe mon_data[*] scan_en}]
+set dsp_in [get_ports {rst_n fr_data[*] fr_strobe mon_data[*]}]
 set dsp_out [get_ports {dac_data[*]}]
 set ahb_in [get_ports ahb_* -filter "direction == input"]
 set ahb_out [get_ports ahb_* -filter "direction == output"]
@@ -59,9 +59,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
 
-# scan_en also reaches the SE pins of the hclk flops of chain 15. The tester
-# drives it against clk_dsp and holds it for many tester cycles, so there it is
-# bounded like a crossing: within one 10 ns tester cycle, less 2 ns for the
-# tester's skew between its two clocks. The clk_dsp-to-hclk bound above would
-# count the 3 ns input budget into its 2 ns and fail on a static signal.
-set_max_delay 8000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+# scan_en is static around every tester clock edge: the tester changes it only
+# between the last shift and the capture cycle, with the clocks held (interface,
+# Port timing). It fans out to the SE pins of both clock domains and to every
+# clock gate's test enable, so it is bounded from the pin like an asynchronous
+# input, within the limit on a crossing, and left free for hold.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
