@@ -56,12 +56,12 @@ plan. Test names are runs of the top-level testbench (``+test=NAME``).
      - M6 straps and M8 block-pin straps both run east-west, so the block pins float.
      - high
      - Vertical M7 straps join M6 to M8 with a cut pitch that keeps V6 and V7 spacing.
-     - ``signoff`` grid and ir in the first full pass (not run yet).
+     - ``signoff`` grid and ir in the whole runs: both pass, static drop 1.11% and 1.15% (runs ``signoff_second``, ``signoff_third`` in runs/).
    * - DR-9
      - Divider flop and bypass gate put the divided roots 146 ps behind ``clk_dsp``, against 80 ps of skew.
      - medium
      - Every root has the same two cells (mux and gate cell), LVT or SLVT clock cells, and a per-tree budget.
-     - The project's skew and insertion-delay check (``make targets-check``) at SS, TT and FF. The first clock trees miss it (run ``cts_first`` in runs/).
+     - The project's skew and insertion-delay check (``make targets-check``) at SS, TT and FF. The trees still miss it: ``clk_dac`` 759 ps and ``clk_dsp``/``clk_dac`` 278 ps at SS (run ``signoff_third``); sizing the root path halves the cross skew at the tree (run ``cts_sized``), not yet in the flow.
    * - DR-10
      - Rows under upright SRAMs vanish when the 5:1 outline is under 87 um tall.
      - medium

@@ -18,10 +18,22 @@ uncertainty. A dash means that the stage was not reached.
    drt_first       bd6f35f  detail route  -       -        -        -         0    -
    signoff_first   bd6f35f  signoff       +11.8   -        -115.0   0         0    -
    place_stitched  4fbb437  placement     -15.3   -15.3    -        -         -    9,616 + 11,798
+   place_copies    1a69ecd  placement     +164.2  0.0      -        -         -    9,605 + 11,798
+   route_second    3084fb2  global route  +115.2  0.0      -0.02    0         -    -
+   signoff_second  3084fb2  signoff       +102.2  -        +1.6     0         0    11,084 + 11,798
+   cts_sized       -        global route  +45.2   -        -        0         -    -
+   eco_first       21e16c0  post-route    -       -        -        0         0    -
+   signoff_third   21e16c0  signoff       +68.9   -        +1.4     0         0    11,157 + 11,798
    ==============  =======  ============  ======  =======  =======  ========  ===  ==============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
 ``place_d3`` and use the stage scripts as committed in bd6f35f.
+
+Run ``cts_sized`` was a trial of ``flow/scripts/cts_size_roots.tcl`` at
+3084fb2, not part of any commit's flow; its slack is from the two-corner
+global-route session, the others' from sessions with the slow corner alone.
+Runs ``signoff_second`` and ``signoff_third`` read hold -25.0 and -35.7 ps
+at FF (see their records); the hold column gives SS.
 
 The area column gives cells and taps, plus the macros where two figures are
 given. Hold is not judged before the clock trees are built.
