@@ -39,3 +39,11 @@ exception). Hence the full reroute, which keeps the placement.
 The picture is the GDS after the change (``flow/scripts/layout_picture.py``):
 M2 blue, M3 red, M4 green, M5 orange; the SRAMs have no layout in the kit's
 views and show blank.
+
+A fault found after the sign-off run: the sessions call ``extract_parasitics``
+but never read the result back (``write_spef`` and ``read_spef``), so the
+timer ran on pin capacitances alone, with no wire delay. On the worst hold
+path of run ``signoff_third`` such a session reads +76.3 ps where sign-off
+reads -35.7 ps (a clock leaf of 13.8 ps against 84.6 ps). The hold and slew
+repairs of this change were therefore judged without wires, which explains
+why hold got worse. Reading the extracted SPEF back is the first fix.

@@ -52,7 +52,10 @@ has a 2 ns bound from its pin (the limits allow no longer bound); its net is a
 chain of about fifteen repair buffers in series (1.6 ns to the far end at SS
 on the first route), which the bound exposes.
 
-Next fixes: repair hold in the routing stage, on global-route parasitics at
+The change also judged its repairs without wire parasitics: its sessions
+extracted them but never read the SPEF back (record ``eco_first``).
+
+Next fixes: read the extracted SPEF back in the change's sessions; repair hold in the routing stage, on global-route parasitics at
 FF alone, and keep the post-route change to an incremental reroute of the
 touched nets only (the incremental router on a database read back must first
 be made to work: it lost guides over moved pins here); build ``scan_en`` as a

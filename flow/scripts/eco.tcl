@@ -38,7 +38,9 @@ foreach inst [$block getInsts] {
 
 # Parasitics extracted from the routed wires with the kit's rules. (Estimates
 # from the guides of a database read back crashed here, on nets whose guides
-# miss a pin.)
+# miss a pin.) Known fault, found after run eco_first: the extracted values are
+# not read back into the timer (no write_spef and read_spef), so this session
+# times with pin capacitances alone and no wire delay.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 puts "eco $kind at $corner with $sdc: before the change, extracted parasitics"

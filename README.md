@@ -91,11 +91,14 @@ Open:
 
 - Hold: -35.7 ps at FF on 937 endpoints in func and -35.1 ps on 892 in shift,
   -14.7 ps at TT, all scan inputs; -2.7 ps at SS from `scan_in[15]`. The
-  post-route change repaired hold on the old wires and then rerouted every
-  net (the incremental reroute lost guides over moved pins and crashed the
-  router), which moved the arrivals. The previous run (`signoff_second`) had
-  203 misses, worst -25.0 ps. Next: hold repair on global-route parasitics
-  before detailed routing, and an incremental post-route change.
+  post-route change judged its repairs without wire parasitics (its sessions
+  extract them but never read the SPEF back: on the worst path such a session
+  reads +76.3 ps where sign-off reads -35.7 ps), and then rerouted every net
+  (the incremental reroute lost guides over moved pins and crashed the
+  router). The previous run (`signoff_second`) had
+  203 misses, worst -25.0 ps. Next: read the SPEF back in the change, repair
+  hold on global-route parasitics before detailed routing, and make the
+  post-route reroute incremental.
 - Shift setup: -238.6 ps on 633 scan-enable pins against the 2 ns bound from
   the `scan_en` pin; its net is a chain of repair buffers. Next: a balanced
   scan-enable tree.
