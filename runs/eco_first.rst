@@ -46,4 +46,7 @@ timer ran on pin capacitances alone, with no wire delay. On the worst hold
 path of run ``signoff_third`` such a session reads +76.3 ps where sign-off
 reads -35.7 ps (a clock leaf of 13.8 ps against 84.6 ps). The hold and slew
 repairs of this change were therefore judged without wires, which explains
-why hold got worse. Reading the extracted SPEF back is the first fix.
+why hold got worse. With ``write_spef`` and ``read_spef`` added after the
+extraction, the same session on the same database reads -35.7162 ps on that
+path, sign-off's figure to the tenth of a picosecond, with the leaf at
+84.6 ps. Reading the extracted SPEF back is the first fix.

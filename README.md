@@ -93,7 +93,8 @@ Open:
   -14.7 ps at TT, all scan inputs; -2.7 ps at SS from `scan_in[15]`. The
   post-route change judged its repairs without wire parasitics (its sessions
   extract them but never read the SPEF back: on the worst path such a session
-  reads +76.3 ps where sign-off reads -35.7 ps), and then rerouted every net
+  reads +76.3 ps where sign-off reads -35.7 ps; with the SPEF read back it
+  reads -35.7 ps too), and then rerouted every net
   (the incremental reroute lost guides over moved pins and crashed the
   router). The previous run (`signoff_second`) had
   203 misses, worst -25.0 ps. Next: read the SPEF back in the change, repair
