@@ -59,10 +59,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
 
-# scan_en is static around every tester clock edge: the tester changes it only
-# between the last shift and the capture cycle, with the clocks held (interface,
-# Port timing). It fans out to the SE pins of both clock domains and to every
-# clock gate's test enable, so it is bounded from the pin like an asynchronous
-# input, within the limit on a crossing, and left free for hold.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# scan_en fans out to the scan flops of both tester clocks, so it meets the
+# tester budget against each of them
+set_input_delay {*}$dsp_outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$dsp_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$hclk_outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]

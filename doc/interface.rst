@@ -66,10 +66,10 @@ Port timing
 The framer and the ADC launch on the forwarded clocks, and the DAC captures on
 ``dac_clk``, so every budget counts from the forwarded clock at its pin. The
 DAC captures the word launched on the previous ``dac_clk`` rising edge. In scan
-shift every port has 3.0 ns in and out against a 100 MHz clock, except
-``scan_en``: the tester changes it only between the last shift cycle and the
-capture cycle, with the clocks held, and it settles at every scan flop and
-clock gate within 2.0 ns of its pin.
+shift every port has 3.0 ns in and out against a 100 MHz tester clock, with a
+minimum of 0.0 ns. ``scan_en`` reaches the scan flops of both tester clocks,
+so its budget holds against ``clk_dsp`` and ``hclk`` alike, for setup and for
+hold.
 
 Framer
 ~~~~~~

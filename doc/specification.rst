@@ -414,6 +414,45 @@ a divided clock (the gearboxes, the message crossing and the window hand-off)
 take the 60 ps that the divider adds, as extra delay in the local tree, so
 that skew between those flops stays within 80 ps.
 
+Clock gating
+~~~~~~~~~~~~
+
+Two kinds of clock gate are used. The engine's LMS arithmetic runs on the
+gated ``clk_dac`` root, whose gate is described under the roots above: its
+enable is adaptation enable, forced on while the domain is in reset, so the
+gated flops see their synchronous reset on every ``clk_dac`` edge of the reset
+sequence. Every register, table, handshake receiver and the message register
+of the engine runs on a free root (design review DR-1).
+
+Synthesis also gates data registers on free roots. Yosys replaces the enable
+of every group of four or more flops that share a clock and an enable with an
+``ICGx2_ASAP7_75t_R`` cell (``clockgate -min_net_size 4``), to save clock power.
+It takes only registers without a reset, because a register whose synchronous
+reset overrides its enable keeps the enable as logic. No register of this
+design has a reset that acts only while it is enabled, so no reset passes
+through an inferred gate. The gated registers are tables and data registers
+that a write or an update message loads, and that the clear of the tables
+after tick 0 or the next write sets before they are read.
+
+.. table:: Inferred clock gates in the frozen netlist
+
+   =========  =====  ================================================
+   unit       gates  gated registers
+   =========  =====  ================================================
+   slice      96     correction table replica (``tables``)
+   engine     97     master table (``master_entries``), LMS indices,
+                     error sign registers
+   load       1      load access registers
+   AHB slave  2      handshake address, write data and direction
+   =========  =====  ================================================
+
+The slice row counts each of the four slices. In all, 484 inferred gates clock
+3,922 flops. Synthesis stops if any flop behind an inferred gate has a reset
+(the gate check in ``flow/scripts/gate_check.tcl``, which ``make
+gate-check-negative`` shows refusing such a flop). Sign-off's equivalence
+check proves the gated netlist against the RTL, and its gate-level simulation
+from random starts covers the reset sequence with every gate in place.
+
 Resets
 ------
 

@@ -33,6 +33,10 @@ set halo_y $::env(MACRO_HALO_Y)
 
 # Outline and utilization
 puts "outline"
+set frozen_die [lmap value $::env(DIE_AREA) {expr {round($value * $dbu)}}]
+set frozen_core [lmap value $::env(CORE_AREA) {expr {round($value * $dbu)}}]
+check {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq $frozen_die && [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] eq $frozen_core} \
+  [format "die %.2f x %.2f um and core as frozen (die %s, core %s)" [um [$die dx]] [um [$die dy]] $::env(DIE_AREA) $::env(CORE_AREA)]
 set ratio [expr {$core_width / $core_height}]
 check {abs($ratio - $::env(ASPECT_RATIO)) < 0.01 * $::env(ASPECT_RATIO)} \
   [format "core %.2f x %.2f um is %.3f:1 (%s:1)" $core_width $core_height $ratio $::env(ASPECT_RATIO)]
@@ -138,6 +142,61 @@ if {![info exists ::env(CHECK_LEGAL)] || $::env(CHECK_LEGAL)} {
 } else {
   puts "  skip  cells in SRAM columns, judged after detailed placement"
 }
+
+# Channels: every unit's cells in its own channel between the SRAM columns. The
+# reset copies, forwarded clock gates, top-level glue and flow buffers go free.
+puts "channels"
+set order {u_engine u_slice0 u_slice1 central u_slice2 u_slice3 u_ahb}
+dict set spans u_engine [list $record_ux [lindex [dict get $boxes u_slice0.u_ram0.u_macro] 0]]
+foreach k {0 1 2 3} {
+  dict set spans u_slice$k [list [lindex [dict get $boxes u_slice$k.u_ram0.u_macro] 2] [lindex [dict get $boxes u_slice$k.u_ram1.u_macro] 0]]
+}
+dict set spans central [list $central_lx $central_ux]
+dict set spans u_ahb [list [lindex [dict get $boxes u_slice3.u_ram1.u_macro] 2] $core_ux]
+proc channel_unit {name} {
+  if {[regexp {^u_clkgen\.(g_\w+_reset|u_\w+_clk_gate)} $name]} {
+    return ""
+  }
+  if {[regexp {^(u_engine|u_slice[0-3]|u_ahb)\.} $name -> unit]} {
+    return $unit
+  }
+  if {[regexp {^u_(load|ingress|clkgen)\.} $name]} {
+    return central
+  }
+  return ""
+}
+
+# A negative run moves one cell of the unit CHECK_STRAY into the channel to its west
+if {[info exists ::env(CHECK_STRAY)] && $::env(CHECK_STRAY) ne ""} {
+  set west [lindex $order [expr {[lsearch $order $::env(CHECK_STRAY)] - 1}]]
+  foreach inst [$block getInsts] {
+    if {[channel_unit [$inst getName]] eq $::env(CHECK_STRAY) && ![$inst isFixed]} {
+      lassign [dict get $spans $west] lx ux
+      $inst setLocation [expr {round(($lx + $ux) / 2.0 * $dbu)}] [lindex [$inst getLocation] 1]
+      puts "  note  moved [$inst getName] into the channel of $west"
+      break
+    }
+  }
+}
+set strays [dict create]
+set fenced 0
+foreach inst [$block getInsts] {
+  set unit [channel_unit [$inst getName]]
+  if {$unit eq "" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  incr fenced
+  set box [$inst getBBox]
+  lassign [dict get $spans $unit] lx ux
+  if {[um [$box xMin]] < $lx - 1e-3 || [um [$box xMax]] > $ux + 1e-3} {
+    dict incr strays $unit
+    if {[tcl::mathop::+ {*}[dict values $strays]] <= 5} {
+      puts [format "        %s at x %.2f um, outside its channel %.2f to %.2f um" [$inst getName] [um [$box xMin]] $lx $ux]
+    }
+  }
+}
+set stray_count [tcl::mathop::+ 0 {*}[dict values $strays]]
+check {$stray_count == 0} "$stray_count of $fenced unit cells outside their own channel $strays"
 
 # Pins by interface
 puts "pins"

@@ -40,9 +40,12 @@ MIN_BUF_CELL     ?= BUFx2_ASAP7_75t_L A Y
 KEEP_UNITS       ?= dpd_reset_copy dpd_clkgen dpd_ingress dpd_load dpd_slice dpd_engine dpd_ahb
 
 # Floorplan
+# The outline is frozen at RTL freeze: a 5:1 core sized for 52% utilization of
+# the frozen netlist, with a 2.16 um margin on every side
+DIE_AREA         ?= 0 0 453.87 94.23
+CORE_AREA        ?= 2.16 2.16 451.71 92.07
 CORE_UTILIZATION ?= 52
 ASPECT_RATIO     ?= 5
-CORE_MARGIN      ?= 2.16
 MACRO_HALO_X     ?= 1.08
 MACRO_HALO_Y     ?= 0.54
 CENTRAL_WIDTH_MIN ?= 12

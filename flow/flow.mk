@@ -22,7 +22,7 @@ export DESIGN_NAME CORR_DEPTH THREADS VERILOG_FILES VERILOG_INCLUDE_DIRS
 export SLOW_LIBS FAST_LIBS TYP_LIBS TECH_LEF SC_LEFS MACRO_LEFS PLATFORM_DIR
 export CLOCK_PERIOD_PS DFF_LIB DONT_USE_CELLS CLOCK_GATE_CELL CLOCK_GATE_MIN ABC_SCRIPT ADDER_MAP_FILE
 export EXTRA_MAP_FILE LATCH_MAP_FILE TIEHI_CELL TIELO_CELL MIN_BUF_CELL KEEP_UNITS
-export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y CENTRAL_WIDTH_MIN REGION_WIDTH_MIN
+export DIE_AREA CORE_AREA CORE_UTILIZATION ASPECT_RATIO MACRO_HALO_X MACRO_HALO_Y CENTRAL_WIDTH_MIN REGION_WIDTH_MIN
 export PIN_HOR_LAYER PIN_VER_LAYER TAP_CELL TAP_DISTANCE
 export PDN_STRAP_PITCH PDN_M7_PITCH PDN_M8_PITCH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY REPAIR_TIMING_PLACE SETUP_SLACK_MARGIN UTIL_TOLERANCE
@@ -37,7 +37,7 @@ export SCRIPTS_DIR := $(abspath $(SCRIPTS))
 SYNTH_VARS     := DESIGN_NAME CORR_DEPTH VT_LIST CLOCK_PERIOD_PS DFF_LIB DONT_USE_CELLS CLOCK_GATE_CELL \
                   CLOCK_GATE_MIN ABC_SCRIPT ADDER_MAP_FILE EXTRA_MAP_FILE LATCH_MAP_FILE TIEHI_CELL TIELO_CELL \
                   MIN_BUF_CELL KEEP_UNITS
-FLOORPLAN_VARS := CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y CENTRAL_WIDTH_MIN \
+FLOORPLAN_VARS := DIE_AREA CORE_AREA CORE_UTILIZATION ASPECT_RATIO UTIL_TOLERANCE MACRO_HALO_X MACRO_HALO_Y CENTRAL_WIDTH_MIN \
                   REGION_WIDTH_MIN PIN_HOR_LAYER PIN_VER_LAYER TAP_CELL TAP_DISTANCE
 PDN_VARS       := PDN_STRAP_PITCH PDN_M7_PITCH PDN_M8_PITCH
 PLACE_VARS     := THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY REPAIR_TIMING_PLACE SETUP_SLACK_MARGIN
@@ -55,11 +55,11 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE flow-tcl flowcheck-negative synth floorplan pdn scan global_place place report early flowcheck ci-flow flow-clean \
+.PHONY: FORCE flow-tcl gate-check-negative flowcheck-negative synth floorplan pdn scan global_place place report early flowcheck ci-flow flow-clean \
         scan-sim
 
 $(OBJECTS)/synth.stamp: FORCE
-	$(call stamp,$@,$(DESIGN_JSON) $(VERILOG_FILES) $(SCRIPTS)/synth.tcl,$(SYNTH_VARS))
+	$(call stamp,$@,$(DESIGN_JSON) $(VERILOG_FILES) $(SCRIPTS)/synth.tcl $(SCRIPTS)/gate_check.tcl,$(SYNTH_VARS))
 $(OBJECTS)/floorplan.stamp: $(RESULTS)/1_synth.v FORCE
 	$(call stamp,$@,$(RESULTS)/1_synth.v $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl,$(FLOORPLAN_VARS))
 $(OBJECTS)/pdn.stamp: $(RESULTS)/2_1_floorplan.odb FORCE
@@ -118,13 +118,29 @@ endef
 flowcheck: $(CHECK_ODB)
 	$(call check_floorplan,$(CHECK_ODB),flowcheck)
 
-flowcheck-negative: $(RESULTS)/2_2_pdn.odb
-	$(check_negative)
+# The channel check must refuse a slice 3 cell moved into slice 2's channel
+define check_negative_channel
+	@if CHECK_STRAY=u_slice3 $(call check_floorplan,$(RESULTS)/3_1_global_place.odb,flowcheck_negative_channel) > /dev/null; then \
+	  echo "flowcheck-negative: the channel check passed a stray cell"; exit 1; \
+	else echo "flowcheck-negative: stray cell refused as expected ($(LOGS)/flowcheck_negative_channel.log)"; fi
+endef
 
-ci-flow: $(RESULTS)/3_1_global_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global_place.odb --out $(BUILD_DIR)/signoff_early -j $(THREADS)
-	CHECK_LEGAL=0 $(call check_floorplan,$(RESULTS)/3_1_global_place.odb,flowcheck)
+flowcheck-negative: $(RESULTS)/3_1_global_place.odb
 	$(check_negative)
+	$(check_negative_channel)
+
+ci-flow: $(RESULTS)/3_1_global_place.odb gate-check-negative
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global_place.odb --out $(BUILD_DIR)/signoff_early -j $(THREADS)
+	$(call check_floorplan,$(RESULTS)/3_1_global_place.odb,flowcheck)
+	$(check_negative)
+	$(check_negative_channel)
+
+# The gate check must refuse a flop with a reset behind an inferred clock gate
+gate-check-negative:
+	@mkdir -p $(LOGS)
+	@if CHECKS_DIR=$(FLOW_DIR)/checks $(YOSYS) -l $(LOGS)/gate_check_negative.log -c $(FLOW_DIR)/checks/gate_reset_bad.tcl > /dev/null 2>&1; then \
+	  echo "gate-check-negative: the gate check passed a gated flop with a reset"; exit 1; \
+	else echo "gate-check-negative: refused as expected ($(LOGS)/gate_check_negative.log)"; fi
 
 # Shift a pattern through every scan chain of the stitched netlist
 SCAN_ODB ?= $(RESULTS)/3_1_global_place.odb

@@ -14,7 +14,7 @@ LAYOUT_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_2_plac
 # The latest database with built clock trees, if any
 TREE_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.odb \
               $(RESULTS)/4_cts.odb))
-TREE_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
+TREE_SPEF ?= $(if $(filter %6_final.odb,$(TREE_ODB)),$(RESULTS)/6_final.spef)
 SKEW_REPORT ?= $(REPORTS)/clock_skew.rpt
 
 .PHONY: targets-check targets-check-negative signoff check-utilization check-vt-share check-clock-skew check-fourstate

@@ -101,3 +101,8 @@ min = 8.0
 [[goal]]
 figure = "bench_loop_latency_ns"         # 'FIGURE loop_latency_ns N': monitor sample at the port to its updated table entry
 max = 18.0
+
+# Outline frozen at RTL freeze: die 453.87 x 94.23 um, core 449.55 x 89.91 um (5:1, 52% utilization at placement)
+[[goal]]
+figure = "die_area_um2"
+max = 42770.0

@@ -72,6 +72,39 @@ foreach {mux gate} {u_dsp_mux u_dsp_buf u_dac_mux u_dac_buf u_dac_gated_mux u_da
 place_beside u_clkgen.u_dac_clk_gate.u_cell [port_driver dac_clk]
 place_beside u_clkgen.u_fr_clk_gate.u_cell [port_driver fr_clk]
 place_beside u_clkgen.u_mon_clk_gate.u_cell [port_driver mon_clk]
+
+# Size the root paths up and put each divider beside its root mux
+source $::env(SCRIPTS_DIR)/cts_size_roots.tcl
+
+# Move each inferred clock gate to the middle of the flops that it clocks, so
+# that its gated net is a short leaf
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clkgen.* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "moved $moved clock gates to their flops"
 detailed_placement
 
 # Take the SRAM clock pins off the roots. The tree builder would otherwise give
@@ -120,11 +153,12 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $gated] gated clock nets get trees of their own"
 lappend roots {*}$gated
-set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-             BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Build in SLVT buffers only, and balance the levels through the clock gates,
+# which the builder otherwise treats as macros on a tree of their own
+set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_clock_inverters
 clock_tree_synthesis -clk_nets $roots -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable \
-  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 report_cts
 
 # The register nets of a tree: nets below the root, through buffers, that clock flops
@@ -166,7 +200,10 @@ proc net_driver {net} {
   return NULL
 }
 
-# Hang each SRAM clock pin on the nearest register net of its own root
+# Hang each SRAM clock pin, through a buffer of its own, on the net one level above
+# the nearest register leaf of its own root, so that the pin arrives with the
+# flops and no leaf carries an SRAM pin's load
+set sram_buffers 0
 foreach entry $sram_clocks {
   lassign $entry term root
   set box [$term getBBox]
@@ -189,10 +226,20 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no register net on $root for [[$term getInst] getName]"
   }
-  $term connect $best
-  puts [format "%s/%s on %s, %.1f um from its buffer" [[$term getInst] getName] [[$term getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_driver [net_driver $best]
+  set parent [[$leaf_driver findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    set parent $best
+  }
+  $term connect $parent
+  set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pin] \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name sram_clock_[incr sram_buffers]
+  puts [format "%s on %s through sram_clock_%d, %.1f um from its leaf" $pin [$parent getName] $sram_buffers \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+detailed_placement
 
 # Time the port budgets against the built tree: the SDC measures the mean arrival once this is set
 set ::clock_tree_built 1
@@ -207,8 +254,8 @@ puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup at both corners. Hold is repaired in the next stage, at the fast
-# corner alone: with two corners in one session a divided or forwarded clock gets
+# Repair setup at both corners. Hold is repaired after global routing, one corner
+# a session: with two corners in one session a divided or forwarded clock gets
 # the slow corner's latency up to its divider in fast-corner checks too: here that
 # read 6,182 hold misses of up to -539 ps, the record SRAM's write data among them.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
@@ -244,4 +291,4 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "wrote $reports/4_cts_timing.rpt"
 
-write_stage 4_1_cts.odb
+write_stage 4_cts.odb

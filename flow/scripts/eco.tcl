@@ -1,19 +1,16 @@
-# Engineering change on the routed database, one corner at a time
+# Engineering change on the routed database
 #
-# ECO_KIND slew: at SS, give each SRAM clock pin a clock buffer of its own (the
-#   record SRAMs' pins loaded one leaf of the clk_dac tree to 157 ps of clock
-#   slew at TT in the first routed sign-off run), then repair slew with a margin.
-# ECO_KIND hold: at the corner ECO_CORNER alone, as sign-off reads it, with the
-#   constraints ECO_SDC, repair hold with the margin ECO_HOLD_MARGIN.
-# Both legalize only new and resized cells and keep the old wires, which serve the
-# next session's extraction; eco_route.tcl then routes the changed design anew.
-# ECO_IN and ECO_OUT name the databases.
+# One corner and one mode a session, on parasitics extracted from the routed
+# wires and read back into the timer. ECO_KIND slew repairs slew, capacitance and
+# fanout at SS; hold repairs hold at ECO_CORNER with the constraints ECO_SDC;
+# setup checks and repairs setup at SS after the hold sessions. Only new and
+# resized cells move, and eco_route.tcl routes the design again when any did.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set kind $::env(ECO_KIND)
-read_db [file join $results $::env(ECO_IN)]
 set corner [expr {$kind eq "hold" ? $::env(ECO_CORNER) : "slow"}]
 set sdc [expr {$kind eq "hold" ? $::env(ECO_SDC) : $::env(SDC_FUNC)}]
+read_db [file join $results $::env(ECO_IN)]
 set libs [dict get [dict create slow $::env(SLOW_LIBS) typical $::env(TYP_LIBS) fast $::env(FAST_LIBS)] $corner]
 foreach lib $libs {
   read_liberty $lib
@@ -24,57 +21,40 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(ROUTING_ADJUSTMENT_M2)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set title "eco $kind at $corner with $sdc"
 
-# Every cell's master and place before the change
+# Note every cell's master and place before the change
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Parasitics extracted from the routed wires with the kit's rules. (Estimates
-# from the guides of a database read back crashed here, on nets whose guides
-# miss a pin.) Known fault, found after run eco_first: the extracted values are
-# not read back into the timer (no write_spef and read_spef), so this session
-# times with pin capacitances alone and no wire delay.
+# Extract the routed wires with the kit's rules and read them back into the timer
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-puts "eco $kind at $corner with $sdc: before the change, extracted parasitics"
+set spef [file join $::env(OBJECTS_DIR) [file rootname $::env(ECO_OUT)].spef]
+write_spef $spef
+read_spef $spef
+puts "$title, before the change, extracted parasitics"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -violators
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-if {$kind eq "slew"} {
-  # A clock buffer beside each SRAM clock pin, driven from the pin's leaf net
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach term [$inst getITerms] {
-      if {[[$term getMTerm] getName] ni {clk rclk wclk}} {
-        continue
-      }
-      set pin "[$inst getName]/[[$term getMTerm] getName]"
-      set box [$term getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pin] -location [list $x $y] \
-        -buffer_name eco_sram_clk_$count
-      incr count
-    }
+# Change
+switch $kind {
+  slew {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
   }
-  puts "eco slew: $count SRAM clock pins have a buffer of their own"
-  # The repair judges slew on placement estimates, so the margin covers the
-  # routes' detours
-  estimate_parasitics -placement
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
-} else {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  hold {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  setup {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+  }
 }
 
 # Legalize with the unchanged cells locked, so that only new and resized cells move
@@ -93,7 +73,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count what changed
+# Count what changed, for the route that follows
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -103,11 +83,9 @@ foreach inst [$block getInsts] {
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "eco $kind: $added cells added, $changed cells new, resized or moved"
-
-estimate_parasitics -placement
-puts "eco $kind: after the change, placement parasitics"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+puts "$title: $added cells added, $changed cells new, resized or moved"
+set handle [open [file join $results [file rootname $::env(ECO_OUT)].changed] w]
+puts $handle $changed
+close $handle
 
 write_stage $::env(ECO_OUT)

@@ -7,8 +7,22 @@
 # global_route.tcl and detail_route.tcl, without their repairs.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-read_stage 5_3_eco_hold.odb
+read_stage $::env(ECO_IN)
 set block [ord::get_db_block]
+
+# Keep the route when no session changed a cell
+set changed 0
+foreach name $::env(ECO_SESSIONS) {
+  set handle [open [file join $results $name.changed]]
+  incr changed [string trim [read $handle]]
+  close $handle
+}
+puts "eco route: $changed cells new, resized or moved in the change"
+if {$changed == 0} {
+  write_stage 5_3_eco.odb
+  exit
+}
+
 set count 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

@@ -31,3 +31,10 @@ exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$results/6_final
   -rd in_files=$::env(GDS_FILES) -rd seal_file= -rd out_file=$results/6_final.gds -rd tech_file=$tech \
   -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py > $reports/6_final_gds.log 2>@1
 puts "wrote 6_final.gds ([file size $results/6_final.gds] bytes), log in $reports/6_final_gds.log"
+
+# Extract the final wires for the project's own clock checks and the hand-off. The
+# kit's rules hold one RC corner, so the same SPEF serves SS, TT and FF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_final.spef
+puts "wrote 6_final.spef"

@@ -75,25 +75,24 @@ set record_height [um [$record_master getHeight]]
 
 set halo_x $::env(MACRO_HALO_X)
 set halo_y $::env(MACRO_HALO_Y)
-set margin $::env(CORE_MARGIN)
 set row_height 0.27
 set site_width 0.054
 set x_grid 0.216
 set y_grid 0.048
 
-# Build the floorplan for a core height and return the tap area
-proc build_floorplan {height} {
-  global block margin halo_x halo_y row_height site_width x_grid y_grid unit_area
+# Build the frozen outline and return the tap area
+proc build_floorplan {} {
+  global block halo_x halo_y row_height site_width x_grid y_grid unit_area
   global pattern_rams record_rams ram_width ram_height record_width record_height
   global core die central
 
-  foreach inst [concat $record_rams [dict values [dict get $pattern_rams 0]] [dict values [dict get $pattern_rams 1]] \
-                  [dict values [dict get $pattern_rams 2]] [dict values [dict get $pattern_rams 3]]] {
-    $inst setPlacementStatus UNPLACED
+  set die $::env(DIE_AREA)
+  set core $::env(CORE_AREA)
+  set width [expr {[lindex $core 2] - [lindex $core 0]}]
+  set height [expr {[lindex $core 3] - [lindex $core 1]}]
+  if {abs($width / $site_width - round($width / $site_width)) > 1e-6 || abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    error [format "core %.3f x %.3f um is off the %.3f um site and %.2f um row grid" $width $height $site_width $row_height]
   }
-  set width [snap [expr {$::env(ASPECT_RATIO) * $height}] $site_width]
-  set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-  set die [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
   initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
   source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
   lassign $core core_lx core_ly core_ux core_uy
@@ -174,29 +173,22 @@ proc build_floorplan {height} {
   return $tap_area
 }
 
-# Size the core from the measured area, then again with the taps that it needs
-set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(ASPECT_RATIO)
+# Build the outline and check that the cells fit it
 set min_height [expr {$ram_height + 2 * $halo_y + 2 * $y_grid}]
-set tap_area 0.0
-foreach pass {1 2} {
-  set area [expr {$cell_area + $macro_area + $tap_area}]
-  set height [expr {ceil(sqrt($area / $target / $aspect) / $row_height) * $row_height}]
-  if {$height < $min_height} {
-    puts [format "WARNING: the core would be %.2f um tall at %s%%, under the %.2f um that the upright SRAMs need; using %.2f um" \
-      $height $::env(CORE_UTILIZATION) $min_height [expr {ceil($min_height / $row_height) * $row_height}]]
-    set height [expr {ceil($min_height / $row_height) * $row_height}]
-  }
-  if {$pass == 2} {
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-        odb::dbInst_destroy $inst
-      }
-    }
-  }
-  set tap_area [build_floorplan $height]
-  puts [format "pass %d: core %.3f x %.3f um, taps %.1f um2" $pass [expr {[lindex $core 2] - [lindex $core 0]}] $height $tap_area]
+set tap_area [build_floorplan]
+lassign $core core_lx core_ly core_ux core_uy
+if {$core_uy - $core_ly < $min_height} {
+  error [format "core height %.2f um is under the %.2f um that the upright SRAMs need" [expr {$core_uy - $core_ly}] $min_height]
 }
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
+set most [expr {$::env(CORE_UTILIZATION) + $::env(UTIL_TOLERANCE)}]
+puts [format "core %.2f x %.2f um, taps %.1f um2, utilization with scan flops %.1f%% (at most %s%%)" \
+  [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $tap_area $utilization $most]
+if {$utilization > $most} {
+  error [format "the cells no longer fit the frozen outline: %.1f%% utilization, at most %s%%" $utilization $most]
+}
+
 # Block placement over each SRAM column, halo included
 set core_box [$block getCoreArea]
 foreach inst [$block getInsts] {
@@ -209,8 +201,6 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block $column_lx [$core_box yMin] $column_ux [$core_box yMax]
 }
 
-set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
-puts [format "utilization with scan flops: %.1f%%" [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]]
 
 # Place a list of pins evenly along an edge between two coordinates
 proc spread_pins {names edge from to} {

@@ -43,6 +43,72 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# Fence every unit into its own channel. The global placer's fences fail here
+# (GPL-0304), and timing pulls slices 2 and 3 and the load drivers west, so the
+# detailed placer, which honours regions, moves the cells that strayed.
+set fences [dict create]
+dict for {unit span} $spans {
+  lassign $span lx ux
+  set region [odb::dbRegion_create $block fence_$unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $lx [$core yMin] $ux [$core yMax]
+  dict set fences $unit [odb::dbGroup_create $region fence_$unit]
+}
+# The detailed placer keeps every cell outside a group out of the regions, so
+# the free cells join the group of the channel that they lie in
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set unit [fence_of $inst]
+  if {$unit ne ""} {
+    incr fenced
+  } else {
+    set x [expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]
+    set best_distance inf
+    dict for {name span} $spans {
+      lassign $span lx ux
+      set distance [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0)}]
+      if {$distance < $best_distance} {
+        set unit $name
+        set best_distance $distance
+      }
+    }
+  }
+  [dict get $fences $unit] addInst $inst
+}
+puts "fenced $fenced unit cells into [dict size $fences] channels"
+
+# Bring each stray cell into its channel, near the edge that it was closest to
+set strays 0
+foreach inst [$block getInsts] {
+  set unit [fence_of $inst]
+  if {$unit eq "" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [dict get $spans $unit] lx ux
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  if {$x >= $lx && $x + $width <= $ux} {
+    continue
+  }
+  set seed [expr {(1103515245 * $seed + 12345) % 2147483648}]
+  set depth [expr {($seed % 1000) * 0.05 * ($ux - $lx - $width) / 1000}]
+  set x [expr {$x < $lx ? $lx + $depth : $ux - $width - $depth}]
+  $inst setLocation [expr {round($x)}] $y
+  incr strays
+}
+puts "moved $strays stray cells into their channels"
+detailed_placement
+
+# Drop the fences, which would also keep the flow's later buffers out of every channel
+dict for {unit group} $fences {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 # Stitch the scan chains by location
 source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 

@@ -30,10 +30,10 @@ puts "after global routing"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair slew and setup on global-route parasitics and reroute what moved. Hold was
-# repaired after the tree and is not repeated here, because in this two-corner session
-# hold repair pads the record SRAMs' write data into setup misses at SS (the divided
-# clock's latency mixes the corners), so hold is judged one corner at a time.
+# Repair slew and setup on global-route parasitics and reroute what moved. Hold
+# follows in sessions of one corner each (hold.tcl): in this two-corner session
+# hold repair pads the record SRAMs' write data into setup misses at SS, because
+# the divided clock's latency mixes the corners.
 # Slew is repaired to 80% of each limit: the first sign-off run found 116 pins up to
 # 0.47 ns at SS against 0.32 after detailed routing, where the repair had aimed at the limit
 global_route -start_incremental
@@ -67,4 +67,4 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "wrote $reports/5_1_grt_timing.rpt"
 
-write_stage 5_1_grt.odb
+write_stage 5_1_grt_setup.odb

@@ -59,3 +59,19 @@ proc unit_of {inst} {
   }
   return central
 }
+
+# The channel that holds a cell, or nothing for cells that go where they serve:
+# the reset copies and forwarded clock gates, top-level glue and flow buffers
+proc fence_of {inst} {
+  set name [$inst getName]
+  if {[regexp {^u_clkgen\.(g_\w+_reset|u_\w+_clk_gate)} $name]} {
+    return ""
+  }
+  if {[regexp {^(u_engine|u_slice[0-3]|u_ahb)\.} $name -> unit]} {
+    return $unit
+  }
+  if {[regexp {^u_(load|ingress|clkgen)\.} $name]} {
+    return central
+  }
+  return ""
+}

@@ -51,6 +51,8 @@ techmap -map $::env(LATCH_MAP_FILE)
 # Infer clock gates from register enables
 lassign [split $::env(CLOCK_GATE_CELL)] gate_cell
 clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
+source [file join $::env(SCRIPTS_DIR) gate_check.tcl]
+check_gated_resets
 
 # Map flops
 set dont_use {}
