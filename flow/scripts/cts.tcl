@@ -105,6 +105,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "moved $moved clock gates to their flops"
+
+# Size each inferred clock gate for its load, in SLVT like the tree's buffers
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clkgen.* [$inst getName]]} {
+    continue
+  }
+  set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  set size [expr {$loads >= 12 ? 4 : ($loads >= 6 ? 3 : 2)}]
+  $inst swapMaster [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_SL]
+}
 detailed_placement
 
 # Take the SRAM clock pins off the roots. The tree builder would otherwise give
@@ -125,41 +135,229 @@ foreach inst [$block getInsts] {
 }
 puts "disconnected [llength $sram_clocks] SRAM clock pins"
 
-# Keep the forwarded clocks' nets out of the tree builder. Its latency balancing
-# otherwise delays the forwarded clock gates by whole chains of buffers, to match
-# the register trees beside them.
-set skipped {}
-foreach gate {u_dac_clk_gate u_fr_clk_gate u_mon_clk_gate} {
-  lappend skipped [[[[$block findInst u_clkgen.$gate.u_cell] findITerm GCLK] getNet] getName]
+# Split located terms into groups of at most size, halving the longer side each time
+proc split_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $items]
+  set parts [expr {int(ceil([llength $sorted] / double($size)))}]
+  set half [expr {int(ceil($parts / 2.0)) * [llength $sorted] / $parts}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]]
 }
-set_cts_config -skip_nets $skipped
 
-# Build a tree from each root at the generator, and one for hclk. The clk_dsp port
-# net stays out, since balancing it against the trees below would delay the dividers.
-set roots {clk_dsp_root clk_dac_root clk_dac_gated clk_fr_root hclk}
+# Make a clock buffer at x y on net that drives terms, and return its input with its place
+proc make_buffer {cell net terms x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach term $terms {
+    $term disconnect
+    $term connect $output
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] [expr {round($x)}] [expr {round($y)}]]
+}
 
-# With a list of nets, the tree builder builds below a clock gate only where the
-# gate's output is listed: list every gate that synthesis inferred
-set gated {}
+# Buffer each group at its middle
+proc buffer_groups {cell net groups prefix} {
+  set inputs {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group])}]
+    lappend inputs [make_buffer $cell $net [lmap item $group {lindex $item 0}] $x $y ${prefix}_[incr ::clock_buffers]]
+  }
+  return $inputs
+}
+
+# The channel nearest to x
+proc channel_of {x} {
+  set best ""
+  set best_distance inf
+  dict for {unit span} $::spans {
+    lassign $span lx ux
+    set distance [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0)}]
+    if {$distance < $best_distance} {
+      set best $unit
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The input pins of a net with their places
+proc located_loads {net} {
+  set items {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lassign [$term getAvgXY] ok x y
+      lappend items [list $term $x $y]
+    }
+  }
+  return $items
+}
+
+# Build the trees by hand. The stock builder gave each of the 484 inferred gates
+# a tree of its own below a separate tree for the gates, and 8 levels of buffers
+# to the flops (595 ps at SS). Here every root gets, in each channel, leaves of
+# CTS_LEAF_SINKS flops, branches of CTS_BRANCH_FANOUT leaves with the clock gates
+# among the leaves, and a channel root, and a trunk of equal stage count runs
+# from the generator to every channel root.
+set spans [unit_spans $::env(MACRO_HALO_X)]
+set clock_buffers 0
+
+# Keep the reset copy that forces the gated clk_dac open on its root, beside the
+# gate, so that the enable is launched with the gate's clock and not a tree later
+set on_root {}
+set gate [$block findInst u_clkgen.u_dac_gate.u_cell]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[regexp {^u_clkgen\.g_dac_reset\\?\[0\\?\]\.} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend on_root [$inst findITerm CLK]
+    place_beside [$inst getName] $gate
   }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL" || [$net getName] in $skipped || [$net getName] in $roots} {
-    continue
-  }
-  lappend gated [$net getName]
 }
-puts "[llength $gated] gated clock nets get trees of their own"
-lappend roots {*}$gated
-# Build in SLVT buffers only, and balance the levels through the clock gates,
-# which the builder otherwise treats as macros on a tree of their own
-set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-repair_clock_inverters
-clock_tree_synthesis -clk_nets $roots -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable \
-  -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
-report_cts
+if {[llength $on_root] != 1} {
+  error "found [llength $on_root] clocked cells in the copy of dac_reset\[0\], expected 1"
+}
+set leaf_cell BUFx12f_ASAP7_75t_SL
+set branch_cell BUFx16f_ASAP7_75t_SL
+set dbu [$block getDbUnitsPerMicron]
+set channel_roots [dict create]
+foreach root {clk_dsp_root clk_dac_root clk_dac_gated clk_fr_root hclk} {
+  set net [$block findNet $root]
+
+  # Sort the sinks by channel, gates apart, with a leaf level below the large gates
+  set flops [dict create]
+  set gates [dict create]
+  foreach item [located_loads $net] {
+    if {[lindex $item 0] in $on_root} {
+      continue
+    }
+    set inst [[lindex $item 0] getInst]
+    set unit [channel_of [lindex $item 1]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set loads [located_loads $gated]
+      if {[llength $loads] > $::env(CTS_LEAF_SINKS)} {
+        buffer_groups $leaf_cell $gated [split_groups $loads $::env(CTS_LEAF_SINKS)] ${root}_gated_leaf
+      }
+      dict lappend gates $unit $item
+    } else {
+      dict lappend flops $unit $item
+    }
+  }
+
+  # Build each channel's tree
+  foreach unit [lsort -unique [concat [dict keys $flops] [dict keys $gates]]] {
+    set leaves {}
+    if {[dict exists $flops $unit]} {
+      set leaves [buffer_groups $leaf_cell $net [split_groups [dict get $flops $unit] $::env(CTS_LEAF_SINKS)] ${root}_leaf]
+    }
+    if {[dict exists $gates $unit]} {
+      lappend leaves {*}[dict get $gates $unit]
+    }
+    set tops [buffer_groups $branch_cell $net [split_groups $leaves $::env(CTS_BRANCH_FANOUT)] ${root}_branch]
+    while {[llength $tops] > 1} {
+      set tops [buffer_groups $branch_cell $net [split_groups $tops $::env(CTS_TOP_FANOUT)] ${root}_top]
+    }
+    dict set channel_roots $root $unit [lindex $tops 0]
+    puts [format "%s in %s: %d flops, %d gates, %d leaves" $root $unit \
+      [expr {[dict exists $flops $unit] ? [llength [dict get $flops $unit]] : 0}] \
+      [expr {[dict exists $gates $unit] ? [llength [dict get $gates $unit]] : 0}] [llength $leaves]]
+  }
+
+  # Run a trunk of equal stage count from the root's driver, or its port, to every channel root
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    set box [[$block findBTerm $root] getBBox]
+    set from [list [$box xMin] [$box yMin]]
+  } else {
+    set from [$driver getLocation]
+  }
+  lassign $from root_x root_y
+  set far 0
+  dict for {unit item} [dict get $channel_roots $root] {
+    set far [expr {max($far, abs([lindex $item 1] - $root_x))}]
+  }
+  set stages [expr {max(1, int(ceil($far / ($::env(CTS_TRUNK_STAGE_UM) * $dbu))))}]
+  dict for {unit item} [dict get $channel_roots $root] {
+    lassign $item term x y
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+      set fraction [expr {($stage - 0.5) / $stages}]
+      set term [lindex [make_buffer $branch_cell $net [list $term] [expr {$root_x + ($x - $root_x) * $fraction}] \
+        [expr {$root_y + ($y - $root_y) * $fraction}] ${root}_trunk_[incr clock_buffers]] 0]
+    }
+  }
+  puts "$root: [dict size [dict get $channel_roots $root]] channel roots, trunk of $stages stages"
+}
+detailed_placement
+
+# Time the trees at SS on placement parasitics, with clock wires as M5
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The latest flop below a net, through buffers and gates
+proc latest_below {net} {
+  set latest -1
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set latest [expr {max($latest, [latest_below [[$inst findITerm Y] getNet]])}]
+    } elseif {[string match ICG* $master]} {
+      set latest [expr {max($latest, [latest_below [[$inst findITerm GCLK] getNet]])}]
+    } else {
+      set pin [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"]
+      if {[llength $pin]} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+  }
+  return $latest
+}
+
+# Balance the channels of each root: delay each channel root whose latest flop is
+# early by delay buffers in front of it, CTS_BALANCE_STEP_PS each at SS
+dict for {root units} $channel_roots {
+  set latest [dict create]
+  dict for {unit item} $units {
+    dict set latest $unit [latest_below [[[[lindex $item 0] getInst] findITerm Y] getNet]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  dict for {unit item} $units {
+    if {[dict get $latest $unit] < 0} {
+      continue
+    }
+    set count [expr {int(($target - [dict get $latest $unit]) / $::env(CTS_BALANCE_STEP_PS))}]
+    set term [lindex $item 0]
+    lassign [[$term getInst] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set term [lindex [make_buffer BUFx4_ASAP7_75t_SL [$term getNet] [list $term] $x $y ${root}_balance_[incr clock_buffers]] 0]
+    }
+    puts [format "balance %s in %s: latest flop at %.1f ps, target %.1f ps, %d delay buffers" $root $unit \
+      [dict get $latest $unit] $target $count]
+  }
+}
+detailed_placement
+puts "$clock_buffers clock buffers in the trees"
 
 # The register nets of a tree: nets below the root, through buffers, that clock flops
 proc register_nets {root} {
@@ -231,11 +429,8 @@ foreach entry $sram_clocks {
   if {$parent eq "NULL"} {
     set parent $best
   }
-  $term connect $parent
   set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pin] \
-    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-    -buffer_name sram_clock_[incr sram_buffers]
+  make_buffer BUFx12f_ASAP7_75t_SL $parent [list $term] $x $y sram_clock_[incr sram_buffers]
   puts [format "%s on %s through sram_clock_%d, %.1f um from its leaf" $pin [$parent getName] $sram_buffers \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }

@@ -1,9 +1,8 @@
 # Root path sizing for the clock tree stage (run cts_sized)
 #
 # Sourced by cts.tcl after the root cells are stacked over the clk_dsp pin and
-# before the tree is built, where it uses cts.tcl's $block, $step and
-# place_beside. It is not wired into the flow yet: run cts_sized judged it at the
-# tree and at global route, and the signed-off layout was built without it.
+# before the trees are built, where it uses cts.tcl's $block, $step and
+# place_beside. Run cts_sized judged the sizing at the tree and at global route.
 
 # Size the root path up. As synthesized, the port buffer and root buffers are
 # BUFx4, the divider flops SDFHx1 and their output inverters INVx1, which put the
@@ -47,4 +46,24 @@ foreach mux {u_dac_mux u_fr_mux} {
   $flop setLocation [expr {$mux_x - 3 * $step - [[$flop getMaster] getWidth]}] $mux_y
   $flop setPlacementStatus PLACED
   place_beside [$inverter getName] $flop
+}
+
+# Give each divider's output to its root inverter alone. Its other loads, the
+# divider's own feedback and the tick logic, move behind a buffer, which took
+# about 40 ps off the clk_dac root at SS.
+foreach mux {u_dac_mux u_fr_mux} {
+  set mux_inst [$block findInst u_clkgen.$mux.u_cell]
+  set inverter [driver_of [$mux_inst findITerm A1]]
+  set flop [driver_of [$inverter findITerm A]]
+  set others {}
+  foreach term [[[$flop findITerm QN] getNet] getITerms] {
+    if {![$term isOutputSignal] && [$term getInst] ne $inverter} {
+      lappend others [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  lassign [$flop getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $others -buffer_name ${mux}_divider_loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts "divider of $mux: [llength $others] other loads behind a buffer"
 }
