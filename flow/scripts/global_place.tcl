@@ -80,7 +80,9 @@ foreach inst [$block getInsts] {
 }
 puts "fenced $fenced unit cells into [dict size $fences] channels"
 
-# Bring each stray cell into its channel, near the edge that it was closest to
+# Bring each stray cell into its channel, within the half nearer to where it was.
+# Set just inside the edge, the 3,874 cells of slice 3 that lay in slice 2's channel
+# crowded a band there that global routing could not clear (45,273 overflows).
 set strays 0
 foreach inst [$block getInsts] {
   set unit [fence_of $inst]
@@ -94,7 +96,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set seed [expr {(1103515245 * $seed + 12345) % 2147483648}]
-  set depth [expr {($seed % 1000) * 0.05 * ($ux - $lx - $width) / 1000}]
+  set depth [expr {($seed % 1000) * 0.5 * ($ux - $lx - $width) / 1000}]
   set x [expr {$x < $lx ? $lx + $depth : $ux - $width - $depth}]
   $inst setLocation [expr {round($x)}] $y
   incr strays
