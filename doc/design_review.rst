@@ -5,8 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below names
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Findings DR-1 to
-DR-11 come from the first round and DR-12 to DR-14 from a second reading of the
-plan. Test names are runs of the top-level testbench (``+test=NAME``).
+DR-11 come from the first round, DR-12 to DR-14 from a second reading of the
+plan, and DR-15 to DR-23 from reading the routed design and its records. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -87,3 +87,39 @@ plan. Test names are runs of the top-level testbench (``+test=NAME``).
      - medium
      - Every root has a bypass mux and then a gate cell: a clock gate for the engine, a clock buffer elsewhere.
      - ``signoff run --early`` in ``shift`` in CI (every register clocked), and the scan shift simulation through all 16 chains (``make scan-sim``).
+   * - DR-15
+     - The stock tree builder gives each inferred clock gate a tree of its own below a separate tree for the gates, with 8 buffer levels to the flops: 595 ps of ``clk_dsp`` insertion and 278 ps of ``clk_dsp``/``clk_dac`` skew at SS.
+     - high
+     - Trees built by hand: sized and isolated root paths, per channel leaves, branches and a channel root, gates among the leaves, a trunk of equal stage count, measured balancing, SRAM clock pins on their own buffers one level above the leaves.
+     - The project's own insertion-delay and skew check on the final SPEF at SS, TT and FF (``make check-clock-skew``); runs ``cts_tree`` and the release run.
+   * - DR-16
+     - Synthesis infers a clock gate for every enable register of four bits or more, which the specification did not state, and a gated register would miss a synchronous reset while its gate is closed.
+     - medium
+     - The specification lists the gated registers. Only registers without a reset are gated, and synthesis stops on a flop with a reset behind an inferred gate.
+     - The gate check in every synthesis and its negative run ``make gate-check-negative`` (in CI); sign-off's equivalence and gate-level simulation.
+   * - DR-17
+     - The floorplan sized the core from each run's cell area, so any netlist change moved the frozen outline.
+     - medium
+     - The frozen die and core are settings of the flow. The floorplan reports the utilization and stops when the cells no longer fit.
+     - Floorplan check "die and core as frozen" in CI; sign-off goal ``die_area_um2``.
+   * - DR-18
+     - Slices leave their channels (slice 3 had 3,874 cells in slice 2's channel), so their wires cross SRAM columns.
+     - medium
+     - Every unit is fenced into its channel after global placement and legalized there.
+     - Floorplan check "unit cells outside their own channel" in CI with its negative run; run ``place_fenced``.
+   * - DR-19
+     - ``scan_en`` in shift was bounded by a figure of the project's own (2 ns from the pin) with hold waived, and was a chain of repair buffers.
+     - medium
+     - ``scan_en`` meets the tester budget (3.0 ns maximum, 0.0 ns minimum) against both tester clocks, hold included, on a planned buffer tree from its pin.
+     - Sign-off timing in ``shift`` at SS, TT and FF.
+   * - DR-20
+     - Hold was repaired on placement estimates and the post-route change never read its extracted parasitics back.
+     - high
+     - Hold is repaired after global routing on its parasitics, one corner and one mode a session, then setup at SS; the post-route change reads the extracted SPEF back and keeps the route when nothing changed.
+     - Sign-off timing in both modes at SS, TT and FF; the release run's record gives the hold buffer count.
+   * - DR-21
+     - The own skew check and the cross-clock skew report read placement parasitics.
+     - low
+     - The final stage writes an extracted SPEF, which the check reads at SS, TT and FF.
+     - ``make check-clock-skew`` on the final database.
+
