@@ -5,11 +5,13 @@
 include flow/flow.mk
 include flow/route.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 help:
 	@echo "tests:  make test | bench | cases"
 	@echo "flow:   make synth | floorplan | pdn | scan | global_place | place | report"
 	@echo "checks: make early | flowcheck | flowcheck-negative | ci-flow"
+	@echo "handoff: make handoff | handoff-negative | handoff-doc"
 
 # Function checks: lock, design, bench, coverage and mutants
 bench:

@@ -160,6 +160,7 @@ class Op:
         self.check = check
         self.resolve = resolve
         self.resp = RESP_OKAY
+        self.waits = None
         self.rdata = 0
         self.rdata_valid = False
         self.land_ps = None
@@ -266,11 +267,14 @@ class Model:
             if dropped_at is not None:
                 op.check = False
             if op.side == "idle":
+                op.waits = 0
                 continue
             if op.side == "error":
                 op.resp = RESP_ERROR
+                op.waits = 1
                 continue
             if op.side == "local":
+                op.waits = 0
                 if op.addr == ADDR_ID:
                     op.rdata = ID_VALUE
                 elif op.addr == ADDR_STATUS:
@@ -286,6 +290,11 @@ class Model:
                     op.rdata = self.scratch_value(scratch_writes, h0)
                 continue
             state = self.handshake_state(op, h0)
+            if state == "refused":
+                # refused in the address phase, so no handshake starts
+                op.resp = RESP_ERROR
+                op.waits = 1
+                continue
             if state == "error":
                 op.resp = RESP_ERROR
                 continue
@@ -307,29 +316,29 @@ class Model:
         return value
 
     def ready_at(self, h0):
-        """READY as an address phase at hclk edge h0 sees it, None near a reset."""
-        segment = None
-        for candidate in self.segments:
-            low_from, low_to = candidate.hclk_reset_edges
-            if low_from - 1 <= h0 <= low_to + 4:
-                return None
-            if low_from <= h0:
-                segment = candidate
-        if segment is None:
-            return None
-        return h0 >= segment.ready_edge
+        """READY as an address phase at hclk edge h0 sees it.
+
+        READY is low from the first hclk edge that sees the hclk side of rst_n
+        asserted until the segment's ready edge, because the clk_dsp side is
+        in reset or clearing its tables all that time.
+        """
+        ready = None
+        for segment in self.segments:
+            low_from, _ = segment.hclk_reset_edges
+            if h0 >= low_from:
+                ready = h0 >= segment.ready_edge
+        return ready
 
     def handshake_state(self, op, h0):
         for segment in self.segments:
             low_from, low_to = segment.hclk_reset_edges
+            if low_from <= h0 <= low_to:
+                return "refused"
             if low_from <= h0 + 3 and h0 + 1 <= low_to:
                 return "error"
-            if low_from <= h0 + 9 and h0 <= low_to:
+            if low_from <= h0 + 9 and h0 < low_from:
                 return "any"
-        ready = self.ready_at(h0)
-        if ready is None:
-            return "any"
-        return "ok" if ready else "error"
+        return "ok" if self.ready_at(h0) else "refused"
 
     # datapath and engine
     def run(self):

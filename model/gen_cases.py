@@ -162,6 +162,16 @@ class Builder:
         self.ready_status(strict)
         return ready
 
+    def reset_from_cycle(self, offset_ps, length_ps):
+        """rst_n from offset_ps after the hclk edge at the cursor, leaving the cursor at the first edge after it."""
+        fall = hclk_time(self.cursor) + offset_ps
+        self.reset(fall, length_ps)
+        self.cursor = first_hclk_after(fall + length_ps)
+
+    def status_until_ready(self):
+        while self.cursor <= self.segments[-1].ready_edge:
+            self.read(ADDR_STATUS)
+
     def hreset(self, start, length=6):
         self.scenario.hresets.append((start, length))
         self.cursor = max(self.cursor, start + length)
@@ -206,6 +216,28 @@ class Builder:
     def engine_slot(self, h0):
         land = landing_ps("engine", h0, self.segments)
         return table_slot_ps(land, self.segments)
+
+
+# first access after a reset, by target
+FIRST_ACCESSES = {
+    "status": lambda b, **kw: b.read(ADDR_STATUS, **kw),
+    "id": lambda b, **kw: b.read(ADDR_ID, **kw),
+    "scratch": lambda b, **kw: b.read(ADDR_SCRATCH, **kw),
+    "ctrl write": lambda b, **kw: b.write(ADDR_CTRL, 1, **kw),
+    "ctrl read": lambda b, **kw: b.read(ADDR_CTRL, **kw),
+    "adapt write": lambda b, **kw: b.adapt(0, 2, 11, **kw),
+    "delay read": lambda b, **kw: b.read(ADDR_DELAY, **kw),
+    "gain write": lambda b, **kw: b.write(ADDR_GAIN, 0x1234, **kw),
+    "table write": lambda b, **kw: b.table_write(0, 2, 15, 99, **kw),
+    "table read": lambda b, **kw: b.read(table_address(1, 0, 15), **kw),
+    "pattern read": lambda b, **kw: b.read(pattern_address(0, 1, RESTRICTED[3], 1), **kw),
+}
+LOCAL_TARGETS = ("status", "id", "scratch")
+
+
+def refused_access(b, target):
+    """The first access after rst_n, with the next transfer in the ERROR's second cycle."""
+    FIRST_ACCESSES[target](b, **({} if target in LOCAL_TARGETS else {"gap": 2}))
 
 
 # case files
@@ -266,10 +298,13 @@ def finish(builder, out_dir, end_ns):
         check_data = int(op.check and op.resp == RESP_OKAY and not op.write and op.side not in ("idle",))
         control = int(op.write) | (op.size << 1) | (resp << 4) | (check_data << 6) | (op.htrans << 8)
         control |= (0 if op.hsel else 1) << 10
+        if op.check and op.waits is not None:
+            control |= (1 << 11) | (op.waits << 12)
         lines.append(hex_line(op.cycle, 8) + hex_line(op.addr, 4) + hex_line(control, 4)
                      + hex_line(op.wdata, 8) + hex_line(op.rdata, 8))
     write_file(os.path.join(directory, "ahb.hex"), lines,
-               "AHB transfer: address phase hclk edge, haddr, control, hwdata, expected hrdata")
+               "AHB transfer: address phase hclk edge, haddr, control, hwdata, expected hrdata; control holds write, "
+               "size, response, data check, htrans, not hsel, wait check and wait states from bit 0 up")
 
     events = []
     for fall, rise in scenario.resets[1:]:
@@ -456,7 +491,7 @@ def run_dr2(out):
         b.table_write(b.rng.randrange(2), b.rng.randrange(CORR_DEPTH), 8, b.rng.choice((-90, 90)))
         b.reset(slot + m * TICK_PS + 650)
         b.ready_status()
-        b.table_write(1, 3, 8, -20)
+        b.table_write(1, CORR_DEPTH - 1, 8, -20)
         b.wait_ns(400)
     return finish(b, out, 300)
 
@@ -466,8 +501,8 @@ def run_reset_dsp(out):
     b.scenario.plant_delay = 5
     b.scenario.plant_position = 17
     b.first_ready(strict=True)
-    b.table_write(0, 3, 15, 77)
-    b.read(table_address(0, 3, 15))
+    b.table_write(0, CORR_DEPTH - 1, 15, 77)
+    b.read(table_address(0, CORR_DEPTH - 1, 15))
     b.prologue(valid=0.95)
     b.write(ADDR_GAIN, 7900)
     b.write(ADDR_DELAY, 5)
@@ -484,6 +519,36 @@ def run_reset_dsp(out):
         b.adapt(n % 2, 1, 17)
         b.wait_ns(700)
         b.read(table_address(arm, tap, 15))
+
+    # Every target in the first hclk cycle after a 3 ns rst_n, then READY in
+    # every cycle until it rises. A fall 650 ps after an edge leaves no hclk
+    # edge inside the pulse and 3650 ps leaves one. STATUS first after a pulse
+    # with no edge inside is a known miss, so it runs in reset_first instead.
+    for target, access in FIRST_ACCESSES.items():
+        for offset in (650, 3650):
+            if target == "status" and offset == 650:
+                continue
+            b.label(f"first {target} +{offset}")
+            b.reset_from_cycle(offset, 3000)
+            refused_access(b, target)
+            b.status_until_ready()
+            access(b)
+            b.read(table_address(0, 2, 15))
+            b.read(ADDR_CTRL)
+            b.write(ADDR_CTRL, 0)
+            b.adapt(1, 1, 17)
+            b.wait_ns(300)
+
+    # the same after a 40 ns rst_n
+    for target in ("status", "table write"):
+        b.label(f"first {target} 40 ns")
+        b.reset_from_cycle(650, 40000)
+        refused_access(b, target)
+        b.status_until_ready()
+        FIRST_ACCESSES[target](b)
+        b.read(table_address(0, 2, 15))
+        b.adapt(1, 1, 17)
+        b.wait_ns(300)
     return finish(b, out, 300)
 
 
@@ -536,6 +601,18 @@ def run_reset_ahb(out):
             else:
                 b.read(table_address(0, 1, 3))
             b.wait_ns(100)
+
+    # READY stays up through ahb_hresetn and the first transfer is accepted
+    for target in ("status", "ctrl write", "adapt write", "pattern read"):
+        b.label(f"hresetn first {target}")
+        b.hreset(b.cursor + 2)
+        FIRST_ACCESSES[target](b)
+        b.read(ADDR_STATUS)
+        b.read(ADDR_CTRL)
+        b.read(ADDR_ADAPT)
+        b.write(ADDR_CTRL, 0)
+        b.adapt(1, 0, 30)
+        b.wait_ns(150)
     return finish(b, out, 300)
 
 
@@ -560,11 +637,28 @@ def run_reset_both(out):
         b.write(ADDR_SCRATCH, 0xB0B00000 + n)
         b.read(ADDR_SCRATCH)
         b.first_ready()
-        b.table_write(n % 2, 3, 15, 44)
+        b.table_write(n % 2, CORR_DEPTH - 1, 15, 44)
         b.read(ADDR_SCRATCH)
         b.random_tables(3)
         b.adapt(1, 1, 2)
         b.wait_ns(500)
+
+    # First access after both: rst_n ends inside ahb_hresetn, or its hclk
+    # side is still asserted at the first edge after ahb_hresetn
+    for target, rst_edge in (("status", 1), ("ctrl write", 5), ("table write", 5)):
+        b.label(f"both first {target}")
+        start = b.cursor + 2
+        b.scenario.hresets.append((start, 6))
+        fall = hclk_time(start + rst_edge - 1) + 1650
+        b.reset(fall, 3000)
+        b.cursor = start + 6
+        refused_access(b, target)
+        b.status_until_ready()
+        FIRST_ACCESSES[target](b)
+        b.read(ADDR_SCRATCH)
+        b.write(ADDR_CTRL, 0)
+        b.adapt(1, 1, 2)
+        b.wait_ns(400)
     return finish(b, out, 300)
 
 
@@ -758,6 +852,37 @@ def run_load_errors(out):
     return finish(b, out, 300)
 
 
+def run_reset_first(out):
+    b = Builder("reset_first", 1101, "STATUS in the first hclk cycle after a short rst_n and at a long one's first edge")
+    b.scenario.plant_delay = 5
+    b.scenario.plant_position = 11
+    b.prologue(valid=0.95)
+    b.write(ADDR_GAIN, 7900)
+    b.write(ADDR_DELAY, 5)
+    b.random_tables(6)
+    b.adapt(1, 1, 11)
+    b.wait_ns(500)
+
+    # 3 ns rst_n with no hclk edge inside, so that the first edge after it
+    # is also the first edge that sees it
+    for offset in (350, 650, 1350, 1950):
+        b.label(f"rst_n 3 ns at +{offset} ps")
+        b.reset_from_cycle(offset, 3000)
+        b.status_until_ready()
+        b.read(ADDR_CTRL)
+        b.adapt(1, 1, 11)
+        b.wait_ns(400)
+
+    b.label("rst_n 60 ns")
+    fall_edge = b.cursor
+    b.reset_from_cycle(650, 60000)
+    b.cursor = fall_edge + 1
+    b.status_until_ready()
+    b.read(ADDR_CTRL)
+    b.wait_ns(300)
+    return finish(b, out, 300)
+
+
 RUNS = {
     "workload": run_workload,
     "dr1_adapt_off": run_dr1,
@@ -770,6 +895,7 @@ RUNS = {
     "dr4_delay": run_dr4,
     "dr6_slots": run_dr6,
     "load_errors": run_load_errors,
+    "reset_first": run_reset_first,
 }
 
 

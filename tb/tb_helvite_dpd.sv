@@ -454,13 +454,17 @@ module tb_helvite_dpd;
     ahb_hsize = 3'd2;
   endtask
 
-  task automatic complete(int n, bit resp, logic [31:0] rdata);
+  task automatic complete(int n, bit resp, logic [31:0] rdata, longint waits);
     logic [15:0] control;
     logic [1:0] expected_resp;
     control = ops[n][79:64];
     expected_resp = control[5:4];
     ops_done++;
     if (resp) ops_error++;
+    if (control[11] && waits != longint'(control[15:12])) begin
+      fail($sformatf("transfer %0d (%s %04x at hclk %0d): %0d wait states, expected %0d", n,
+                     control[0] ? "write" : "read", ops[n][95:80], op_cycle(n), waits, control[15:12]));
+    end
     if (expected_resp != 2'd2 && resp != expected_resp[0]) begin
       fail($sformatf("transfer %0d (%s %04x at hclk %0d): response %0d, expected %0d", n,
                      control[0] ? "write" : "read", ops[n][95:80], op_cycle(n), resp, expected_resp));
@@ -483,6 +487,7 @@ module tb_helvite_dpd;
 
   initial begin
     longint edge_index;
+    longint data_edge;
     bit ready;
     bit resp;
     logic [31:0] rdata;
@@ -497,6 +502,7 @@ module tb_helvite_dpd;
     drive_idle();
     ahb_hwdata = '0;
     edge_index = 0;
+    data_edge = 0;
     #2200;
     forever begin
       // sample what hclk edge edge_index will see
@@ -512,7 +518,7 @@ module tb_helvite_dpd;
       end
       else begin
         if (data_op >= 0 && ready) begin
-          complete(data_op, resp, rdata);
+          complete(data_op, resp, rdata, edge_index - data_edge - 1);
           data_op = -1;
         end
         if (address_op >= 0 && ready) begin
@@ -521,6 +527,7 @@ module tb_helvite_dpd;
                            edge_index, op_cycle(address_op)));
           end
           data_op = address_op;
+          data_edge = edge_index;
           address_op = -1;
           entered = 1;
         end

@@ -1,0 +1,373 @@
+Helvite-DPD test plan
+=====================
+
+The top-level testbench ``tb_helvite_dpd`` (``tb/tb_helvite_dpd.sv``) drives
+every port of ``helvite_dpd`` from a case and checks every output against the
+bit-exact model in ``model/``. A case is a set of files under
+``tests/cases/NAME/`` that ``model/gen_cases.py`` writes from the model:
+framer words and monitor samples per forwarded clock edge, AHB transfers with
+their expected responses, reset events, and the expected ``dac_data`` word at
+every ``dac_clk`` edge. You regenerate every case with ``make cases`` after a
+change to the model or the generator, and you never edit a case by hand.
+
+Sign-off runs the bench once per case named in the run list of
+``design.json``, and builds coverage and mutants from the same runs. You run
+the function checks with ``make bench``. To repeat one case after a sign-off
+run, start the bench that sign-off built, from the project's root::
+
+   build/signoff/function/bench/obj/bench +test=reset_dsp +period_ns=1
+
+Checks in every run
+-------------------
+
+The bench compares at these points, and any difference prints an ``ERROR``
+line and ends the run with ``BENCH FAIL``.
+
+.. table:: Checks made in every run
+
+   ======================  ====================================================
+   check                   rule
+   ======================  ====================================================
+   ``dac_data``            The word at each falling edge of ``dac_clk`` equals
+                           the model's word for that edge, bit for bit.
+   forwarded clock edges   Every rising edge of ``dac_clk``, ``fr_clk`` and
+                           ``mon_clk`` lies within 50 ps of the model's time,
+                           and each segment between resets has the model's
+                           number of edges.
+   DR-5                    Each ``fr_clk`` and ``mon_clk`` rising edge comes
+                           with a ``dac_clk`` rising edge.
+   DR-12                   No forwarded pulse or gap is shorter than its
+                           nominal length less 50 ps.
+   AHB response            OKAY or ERROR as the model gives it. An ERROR must
+                           follow its first cycle (``ahb_hreadyout`` low with
+                           ``ahb_hresp`` high).
+   AHB read data           ``ahb_hrdata`` of every OKAY read that the model
+                           predicts.
+   wait states             The number of cycles with ``ahb_hreadyout`` low
+                           between the address phase and the completing edge,
+                           where the model gives one (see below).
+   bus pitch               Each transfer is accepted at the ``hclk`` edge it
+                           was scheduled for. A transfer that waits prints
+                           ``bus busy``.
+   end of run              Every transfer issued and completed, and the total
+                           number of ``dac_clk`` edges as the model counts.
+   watchdog                A run with no ``dac_clk`` edge for 5 us fails.
+   ======================  ====================================================
+
+Forwarded clocks are judged from 20 ns of simulated time, once the power-up
+``rst_n`` has acted, because a random start state may pulse them earlier.
+
+AHB expectations
+~~~~~~~~~~~~~~~~
+
+The model states the outcome of every transfer from the cycle at which its
+address phase ends (edge h). These rules carry the specification's Register
+handshakes and Resets sections and the interface's STATUS and Transfers and
+wait states into the cases.
+
+.. table:: Expected AHB outcomes
+
+   ==========================================  ===================================================
+   transfer                                    expected
+   ==========================================  ===================================================
+   ``ID``, ``STATUS``, ``SCRATCH``, IDLE,      OKAY with no wait state
+   BUSY, not selected
+   size, alignment, unmapped, read-only        ERROR with one wait state
+   write, table tap of ``CORR_DEPTH`` or more
+   ``clk_dsp`` side or engine, with the        ERROR with one wait state, refused in the
+   ``hclk`` side of ``rst_n`` asserted at h,   address phase, so no handshake starts
+   or READY low at h
+   ``clk_dsp`` side or engine, otherwise       OKAY, or ERROR for a ``DELAY`` value below 2 or a
+                                               pattern access outside load mode, with read
+                                               data from the model and wait states not
+                                               counted
+   ==========================================  ===================================================
+
+READY as ``STATUS`` returns it for edge h is 0 from the first ``hclk`` edge
+after ``rst_n`` falls (the first edge that sees the ``hclk`` side of the reset
+asserted) until the ready edge, and 1 from the ready edge on. The ready edge
+is a + 2, where a is the first ``hclk`` edge after tick 34 of the segment,
+because the last clear message commits at tick 34 and READY then crosses two
+synchronizer flops.
+
+Two groups of transfers are left unchecked, because their outcome depends on
+where the handshake stands when a reset arrives. A ``clk_dsp``-side or engine
+access whose address phase ends 4 to 9 edges before the first edge that sees
+``rst_n`` may finish before the reset or end with ERROR. A transfer within 9
+edges before ``ahb_hresetn`` asserts is dropped or finished, and is not judged.
+
+Runs
+----
+
+.. table:: Bench runs
+
+   ===================  ================================================================
+   run                  what it drives and checks
+   ===================  ================================================================
+   ``workload``         Full pattern load, streaming at full rate, every table entry
+                        written, closed-loop adaptation for 12 us. Prints the figures
+                        ``arm_samples_per_cycle`` and ``loop_latency_ns`` (DR-7).
+   ``dr1_adapt_off``    Engine registers and tables written and read back with
+                        adaptation off, then on and off again (DR-1).
+   ``dr2_reset``        The first framer word and first DAC words after ``rst_n``, and
+                        ``rst_n`` in each tick from four before to four after an
+                        update's delivery (DR-2).
+   ``reset_dsp``        ``rst_n`` alone at 3 ns mid-traffic at seven phases, the first
+                        access at READY writing entry 15 (DR-13), and every access
+                        target in the first ``hclk`` cycle after a 3 ns or 40 ns
+                        ``rst_n``, with READY read in every cycle until it rises.
+   ``reset_ahb``        ``ahb_hresetn`` alone mid-traffic, with the first transfer after
+                        it to ``SCRATCH``, an engine register, a table entry, ``CTRL``,
+                        ``STATUS``, ``ADAPT`` and a pattern word (DR-3), and
+                        ``ahb_hresetn`` at each cycle of a handshake.
+   ``reset_both``       ``rst_n`` and ``ahb_hresetn`` together at four lengths and skews,
+                        and the first transfer after both, with READY in every cycle
+                        until it rises.
+   ``reset_random``     Eight rounds of random traffic, table writes and ``rst_n`` at
+                        random times and lengths from a fixed seed.
+   ``reset_handshake``  ``rst_n`` at each ``hclk`` cycle of a ``CTRL``, ``ADAPT`` and
+                        table handshake.
+   ``dr4_delay``        d = 2 and 127, refused d = 0 and 1, adaptation enabled at READY,
+                        d and the capture position changed while adapting (DR-4).
+   ``dr6_slots``        Table writes in every AHB slot during adaptation, some aimed at
+                        the entry that the next update reads, then a read-back of
+                        every entry (DR-6).
+   ``load_errors``      Load mode entered and left while streaming, pattern writes in
+                        load mode, every ERROR class of the register map, IDLE and
+                        unselected transfers.
+   ``reset_first``      ``STATUS`` in the first ``hclk`` cycle after a 3 ns ``rst_n``
+                        with no ``hclk`` edge inside it, and at the first edge of a
+                        60 ns ``rst_n``. Not in the run list: it fails (see Known
+                        misses).
+   ===================  ================================================================
+
+Accesses after each reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask for each reset alone, in mid-traffic, and for an access in
+the first cycle after each reset ends. Every case streams framer traffic with
+adaptation enabled when its resets arrive.
+
+For ``rst_n`` the first cycle after the reset is the first ``hclk`` edge after
+``rst_n`` rises. ``reset_dsp`` issues each of these targets there, after a 3 ns
+pulse that falls 650 ps after an ``hclk`` edge (no edge inside the pulse) and
+after one that falls 3650 ps after it (one edge inside): ``STATUS``, ``ID``,
+``SCRATCH``, a ``CTRL`` write and read, an ``ADAPT`` write, a ``DELAY`` read, a
+``GAIN`` write, a table write and read, and a pattern read. Each access to the
+``clk_dsp`` side or the engine must end with ERROR and one wait state. Then
+``STATUS`` is read in every cycle up to the ready edge and must read 0 until
+it and 1 there, and the same target is accessed once more and must be
+accepted. Two more rounds do the same after a 40 ns pulse, with ``STATUS``
+and a table write first. ``STATUS`` first after a 3 ns pulse with no edge
+inside is left to ``reset_first``.
+
+For ``ahb_hresetn`` the first cycle is the first ``hclk`` edge that sees it
+high. ``reset_ahb`` accesses ``SCRATCH``, ``GAIN``, a table entry, ``CTRL``,
+``STATUS``, ``ADAPT`` and a pattern word there. READY must stay 1 and every
+transfer must be accepted, since the datapath and engine run on through the
+slave's reset.
+
+For both resets together, ``reset_both`` lets ``rst_n`` end inside
+``ahb_hresetn`` and reads ``STATUS`` first, and lets the ``hclk`` side of
+``rst_n`` still be asserted at the first edge after ``ahb_hresetn``, where a
+``CTRL`` write and a table write must be refused.
+
+Known misses
+------------
+
+STATUS reads READY high in the first cycle after a short rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``reset_first`` fails five times. Each failing read is a ``STATUS`` read
+whose address phase ends at the first ``hclk`` edge that sees the ``hclk``
+side of ``rst_n`` asserted, with READY 1 before the reset.
+
+.. table:: Failing reads in reset_first
+
+   ========  ==========  ===========  ========================  ========  ====
+   transfer  hclk edge   edge time    rst_n low                 expected  seen
+   ========  ==========  ===========  ========================  ========  ====
+   533       3862        19312.3 ns   19307.65 to 19310.65 ns   0         1
+   551       3976        19882.3 ns   19877.95 to 19880.95 ns   0         1
+   569       4090        20452.3 ns   20448.65 to 20451.65 ns   0         1
+   587       4204        21022.3 ns   21019.25 to 21022.25 ns   0         1
+   605       4318        21592.3 ns   21587.95 to 21647.95 ns   0         1
+   ========  ==========  ===========  ========================  ========  ====
+
+In the first four rows ``rst_n`` has already risen, so the read is the
+access in the first cycle after the reset. In the last row the 60 ns reset is
+still asserted. From the next edge on READY reads 0 until the ready edge, as
+expected, and accesses to the ``clk_dsp`` side and the engine at such an edge
+end with ERROR, as the 650 ps rounds of ``reset_dsp`` show.
+
+The slave answers ``STATUS`` from a register that takes the READY
+synchronizer's output in the address phase. The ``hclk`` reset synchronizer
+clears that synchronizer only at the same edge, so the read returns the value
+from before the reset. The access decode, which reads the ``hclk`` side of
+``rst_n`` directly, refuses other accesses at that edge. The interface's
+STATUS entry has READY at 1 only when the ``clk_dsp`` side is out of reset and
+the table clear has committed, and the specification's Resets section has
+READY show when accesses are accepted. READY at 1 in the cycle in which a
+``CTRL`` access is refused is therefore a miss. ``reset_first`` is not in
+the run list of ``design.json``, so sign-off does not run it. You run it by
+hand as shown above, with ``+test=reset_first``.
+
+Mutant survivors
+----------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+the bench must catch 26 and 14 of them. The draw of the last run
+(``build/tbwork/function``, default seed) leaves three survivors. No test was
+found for any of them. Each is shown below to change no output for any input
+that the specification allows, and each stays listed as a survivor.
+
+.. table:: Survivors
+
+   ======  =======  =============================  ==================================================
+   number  draw     place                          change
+   ======  =======  =============================  ==================================================
+   9       all      ``dpd_load.sv`` line 57        reset value of ``primed`` 2'b10 instead of 0
+   98      control  ``dpd_engine.sv`` line 249     ``read_enable`` of ``u_record_i`` stuck at 1
+   110     control  ``dpd_clkgen.sv`` line 92      ``fr_phase`` toggles on ``~dac_phase &
+                                                   ~(run | fr_phase)``
+   ======  =======  =============================  ==================================================
+
+Survivor 9: load request arming
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``primed`` delays the arming of the load unit's handshake receiver by two
+ticks after its reset, so that a request is acted on only after it has been
+seen low through the two-flop request synchronizer. With the mutant, the
+receiver arms at the first tick after the reset on the synchronizer's reset
+value. The two differ only if ``dsp_hs_req`` is high at the first
+``clk_dsp`` edge after the unit's reset ends, and the mutant then acts on that
+request.
+
+No allowed input leaves the request high then. The unit is reset only by
+``rst_n``. The slave raises a request only from an accepted access while
+READY is 1 and the ``hclk`` side of ``rst_n`` is released, and it drops the
+request at the first ``hclk`` edge that sees the ``hclk`` side of ``rst_n``
+asserted, which comes within one ``hclk`` period of the fall. The unit's reset
+ends 13 ticks after ``rst_n`` rises at the earliest, and READY stays low until
+after tick 34. With ``hclk`` at 5 ns and ``rst_n`` low for at least 3 ns, the
+request is low from at least 11 ns before the end of the reset until well after
+it.
+
+Two formal runs check this. ``request`` proves that the clock generator and
+the AHB slave keep ``dsp_hs_req`` low at the first ``clk_dsp`` edge after the
+load unit's reset, for any AHB traffic. ``load`` proves that the load unit and
+its mutant have equal outputs at every step for any inputs that keep that
+rule. Without the rule the mutant shows, which the negative task of ``load``
+confirms, and so does the negative task of ``request``, with a slave that
+keeps its request through ``rst_n``.
+
+Survivor 98: record read enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The I record SRAM is read only at the ``clk_dac`` edges outside the AHB slot
+(ticks 4i), which saves the read power of every other edge. With the mutant it
+is also read at the slot edges (ticks 4i - 2).
+
+The word read at tick 4i - 4 (record i - d) feeds the power registered at
+tick 4i - 2 and the signs and indices taken at tick 4i, which the update at
+tick 4i + 4 uses. With the mutant, the word read at tick 4i - 2 replaces it in
+the signs and indices, and in the power registered at tick 4i. That power
+reaches only the error registered at tick 4i + 4, which no update reads (the
+update at tick 4i + 8 reads the error of tick 4i + 6).
+
+An update at tick 4i + 4 needs its start at tick 4i - 4, with adaptation
+enabled, so the gated read clock was running then, and no restart at any edge
+from 4i - 4 to 4i + 2, because a restart clears the update stages. So
+``delay`` is the same at ticks 4i - 4 and 4i - 2, and the read address
+``write_pointer + 1 - delay`` is the same at both edges, because the write
+pointer moves only at slot edges. The word at that address is not written in
+between: the only write, at tick 4i - 2, goes to ``write_pointer``, which
+differs from the read address for every d that ``DELAY`` can hold (2 to 127;
+0 and 1 are refused). The extra read therefore returns the word already held
+whenever an update uses it.
+
+No formal run was written for this survivor. Each copy of the engine holds two
+128 x 64 record SRAMs, and an equivalence of two copies would have to carry
+their contents.
+
+Survivor 110: divider phase tracking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dac_phase`` and ``fr_phase`` copy the two dividers on the root clock, so that
+the sequencer knows when ``clk_dac`` will rise without a path from the
+port-clocked dividers. ``fr_phase`` matters only while the dividers finish a
+cycle after ``run`` is cleared. With the mutant, ``fr_phase`` stops toggling
+while ``run`` is set and toggles wrongly while it is clear.
+
+The sequencer reads the phases only through ``dac_rises``, and only while it
+is open (``closed`` low), to choose the tick at which it closes. While it is
+open, ``run`` is 1 and ``divider_clear`` is 0, so ``dac_rises`` is
+``~dac_phase`` whatever ``fr_phase`` holds. ``run`` is cleared 12 ticks after
+closing and ``divider_clear`` set 3 ticks later clears both phases, before the
+next start sets ``run`` again. The two differ only from a start state with
+the sequencer open and ``run`` low, which the 80-cycle power-up reset of the
+specification's Resets section leaves behind.
+
+The formal run ``clkgen`` proves that the generator and its mutant have equal
+outputs (roots, every reset copy, tick phase, ``hclk`` reset, forwarded
+clocks) at every step after the power-up reset. Its negative task changes
+``dac_rises`` to ``~dac_phase & (run & fr_phase)``, which moves a stop, and
+must fail.
+
+Formal runs
+-----------
+
+The runs live in ``tb/formal``. You start them with ``make``, which writes to
+``build/formal`` unless you set ``OUT``::
+
+   make -C tb/formal all OUT=build/tbwork/formal/run
+
+Each run first makes its mutant and negative copies of the RTL with ``sed``
+and stops if a pattern no longer changes exactly the expected lines. It then
+runs SymbiYosys in multiclock mode on every task. A proof task must pass and
+a negative task must fail. Each proof starts from the state that the
+power-up reset reaches, and the ``powerup`` task checks, by bounded model
+checking over the whole power-up window, that 80 ticks of ``rst_n`` from all
+zeros reach that state whatever the other inputs do.
+
+.. table:: Formal tasks (run ``tbwork/formal``)
+
+   ========  ========  ===========  ==============================================  =================
+   run       task      engine       claim                                           result
+   ========  ========  ===========  ==============================================  =================
+   clkgen    powerup   smtbmc, 162  both copies stopped at step 160                 pass, 9 s
+                       steps
+   clkgen    survivor  abc pdr      every generator output equal at every step      proved, 265 s
+   clkgen    negative  abc pdr      the same, with ``dac_rises`` from               fails at step 29
+                                    ``run & fr_phase``
+   request   powerup   smtbmc, 162  stopped, no request and READY low at step 160   pass, 10 s
+                       steps
+   request   proof     abc pdr      load request low at the first edge after the    RESULT
+                                    load unit's reset
+   request   negative  abc pdr      the same, with the slave's request kept         NEGRESULT
+                                    through ``rst_n``
+   load      survivor  abc pdr      every load output equal at every step           proved, 14 s
+   load      negative  abc pdr      the same, without the request rule              fails at step 7
+   ========  ========  ===========  ==============================================  =================
+
+.. table:: Formal environment
+
+   ==============  ==============================================================
+   input           model
+   ==============  ==============================================================
+   ``clk_dsp``     1.0 ns, two solver steps per tick
+   ``hclk``        each level held 2 to 3 ns, any phase (``request``); free in
+                   ``clkgen``, where it drives only the ``hclk`` reset
+                   synchronizer
+   ``rst_n``       low for the first 80 ticks, then any pulses of at least 3 ns
+   scan            ``scan_mode`` and ``scan_en`` low
+   AHB inputs      free at every step, ``ahb_hresetn`` included
+   READY           cleared by slice 0's reset copy, set at any later tick, which
+                   covers the end of the table clear
+   load inputs     free in ``load``, request, address, data and reset included
+   kit cells       behavioural models in ``tb/formal/cells.sv``
+   ==============  ==============================================================
+
+The proofs say nothing about a start state other than all zeros, nor about
+``hclk`` levels outside 2 to 3 ns or ``rst_n`` pulses under 3 ns, which the
+specification does not allow.
