@@ -65,8 +65,3 @@ set_input_delay {*}$dsp_outside -max 3000 [get_ports scan_en]
 set_input_delay {*}$dsp_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$hclk_outside -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
-
-# Each scan flop samples scan_en on its own tester clock, so the budget against
-# the other clock does not reach it. These paths cross between the two clocks.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_dsp]
-set_false_path -from [get_clocks clk_dsp] -through [get_ports scan_en] -to [get_clocks hclk]

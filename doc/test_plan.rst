@@ -253,13 +253,14 @@ after tick 34. With ``hclk`` at 5 ns and ``rst_n`` low for at least 3 ns, the
 request is low from at least 11 ns before the end of the reset until well after
 it.
 
-Two formal runs check this. ``request`` proves that the clock generator and
+Two formal runs address this. ``request`` is to prove that the clock generator and
 the AHB slave keep ``dsp_hs_req`` low at the first ``clk_dsp`` edge after the
 load unit's reset, for any AHB traffic. ``load`` proves that the load unit and
 its mutant have equal outputs at every step for any inputs that keep that
 rule. Without the rule the mutant shows, which the negative task of ``load``
-confirms, and so does the negative task of ``request``, with a slave that
-keeps its request through ``rst_n``.
+confirms. The proof task of ``request`` was undecided after 150 minutes of
+``abc pdr`` and its negative task was not reached, so the rule itself rests on
+the reasoning above and is not proved.
 
 Survivor 98: record read enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,9 +343,9 @@ zeros reach that state whatever the other inputs do.
                                     ``run & fr_phase``
    request   powerup   smtbmc, 162  stopped, no request and READY low at step 160   pass, 10 s
                        steps
-   request   proof     abc pdr      load request low at the first edge after the    RESULT
-                                    load unit's reset
-   request   negative  abc pdr      the same, with the slave's request kept         NEGRESULT
+   request   proof     abc pdr      load request low at the first edge after the    undecided after
+                                    load unit's reset                               150 min
+   request   negative  abc pdr      the same, with the slave's request kept         not run
                                     through ``rst_n``
    load      survivor  abc pdr      every load output equal at every step           proved, 14 s
    load      negative  abc pdr      the same, without the request rule              fails at step 7
