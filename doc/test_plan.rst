@@ -253,14 +253,17 @@ after tick 34. With ``hclk`` at 5 ns and ``rst_n`` low for at least 3 ns, the
 request is low from at least 11 ns before the end of the reset until well after
 it.
 
-Two formal runs address this. ``request`` is to prove that the clock generator and
-the AHB slave keep ``dsp_hs_req`` low at the first ``clk_dsp`` edge after the
-load unit's reset, for any AHB traffic. ``load`` proves that the load unit and
-its mutant have equal outputs at every step for any inputs that keep that
-rule. Without the rule the mutant shows, which the negative task of ``load``
-confirms. The proof task of ``request`` was undecided after 150 minutes of
-``abc pdr`` and its negative task was not reached, so the rule itself rests on
-the reasoning above and is not proved.
+Two formal runs check this. ``load`` proves that the load unit and its
+mutant have equal outputs at every step for any inputs in which the request
+is low at the first edge after the reset, and its negative task shows the
+mutant without that rule. ``request`` proves the rule for the real clock
+generator and AHB slave in two parts. The ``ahb`` task shows that the slave
+raises no request from an ``hclk`` edge that sees its side of ``rst_n``
+asserted until an edge that sees it released with READY high, for any AHB
+traffic. The ``release`` task shows that no such edge comes between the fall
+of ``rst_n`` and the first edge after the load unit's reset. Their negative
+tasks use a slave that keeps its request through ``rst_n`` and an ``hclk``
+that may stop.
 
 Survivor 98: record read enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,7 +328,7 @@ The runs live in ``tb/formal``. You start them with ``make``, which writes to
 
 Each run first makes its mutant and negative copies of the RTL with ``sed``
 and stops if a pattern no longer changes exactly the expected lines. It then
-runs SymbiYosys in multiclock mode on every task. A proof task must pass and
+runs SymbiYosys on every task, in multiclock mode wherever two clocks meet. A proof task must pass and
 a negative task must fail. Each proof starts from the state that the
 power-up reset reaches, and the ``powerup`` task checks, by bounded model
 checking over the whole power-up window, that 80 ticks of ``rst_n`` from all
@@ -333,23 +336,26 @@ zeros reach that state whatever the other inputs do.
 
 .. table:: Formal tasks (run ``tbwork/formal``)
 
-   ========  ========  ===========  ==============================================  =================
-   run       task      engine       claim                                           result
-   ========  ========  ===========  ==============================================  =================
-   clkgen    powerup   smtbmc, 162  both copies stopped at step 160                 pass, 9 s
-                       steps
-   clkgen    survivor  abc pdr      every generator output equal at every step      proved, 265 s
-   clkgen    negative  abc pdr      the same, with ``dac_rises`` from               fails at step 29
-                                    ``run & fr_phase``
-   request   powerup   smtbmc, 162  stopped, no request and READY low at step 160   pass, 10 s
-                       steps
-   request   proof     abc pdr      load request low at the first edge after the    undecided after
-                                    load unit's reset                               150 min
-   request   negative  abc pdr      the same, with the slave's request kept         not run
-                                    through ``rst_n``
-   load      survivor  abc pdr      every load output equal at every step           proved, 14 s
-   load      negative  abc pdr      the same, without the request rule              fails at step 7
-   ========  ========  ===========  ==============================================  =================
+   ========  ================  ===========  ============================================  =================
+   run       task              engine       claim                                         result
+   ========  ================  ===========  ============================================  =================
+   clkgen    powerup           smtbmc, 162  both copies stopped at step 160               pass, 9 s
+                               steps
+   clkgen    survivor          abc pdr      every generator output equal at every step    proved, 265 s
+   clkgen    negative          abc pdr      the same, with ``dac_rises`` from             fails at step 29
+                                            ``run & fr_phase``
+   load      survivor          abc pdr      every load output equal at every step         proved, 14 s
+   load      negative          abc pdr      the same, without the request rule            fails at step 7
+   request   powerup           smtbmc, 162  generator stopped, no request, READY low at   pass, 10 s
+                               steps        step 160
+   request   ahb               abc pdr      no request while blocked                      proved, 2 s
+   request   ahb_negative      smtbmc, 20   the same, with the slave's request kept       fails at step 6
+                               steps        through ``rst_n``
+   request   release           abc pdr      still blocked at the first edge after the     RELEASE
+                                            load unit's reset
+   request   release_negative  smtbmc, 240  the same, with an ``hclk`` that may stop      fails at step 93
+                               steps
+   ========  ================  ===========  ============================================  =================
 
 .. table:: Formal environment
 
@@ -357,12 +363,14 @@ zeros reach that state whatever the other inputs do.
    input           model
    ==============  ==============================================================
    ``clk_dsp``     1.0 ns, two solver steps per tick
-   ``hclk``        each level held 2 to 3 ns, any phase (``request``); free in
+   ``hclk``        each level held 2 to 3 ns, any phase (``release``); free in
                    ``clkgen``, where it drives only the ``hclk`` reset
-                   synchronizer
+                   synchronizer; the only clock of the ``ahb`` task
    ``rst_n``       low for the first 80 ticks, then any pulses of at least 3 ns
    scan            ``scan_mode`` and ``scan_en`` low
-   AHB inputs      free at every step, ``ahb_hresetn`` included
+   AHB inputs      free at every step, ``ahb_hresetn`` and the answers of both
+                   handshake receivers included; in the ``ahb`` task the
+                   ``hclk`` side of ``rst_n`` and READY are free as well
    READY           cleared by slice 0's reset copy, set at any later tick, which
                    covers the end of the table clear
    load inputs     free in ``load``, request, address, data and reset included

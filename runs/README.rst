@@ -24,6 +24,9 @@ uncertainty. A dash means that the stage was not reached.
    cts_sized       -        global route  +45.2   -        -        0         -    -
    eco_first       21e16c0  post-route    -       -        -        0         0    -
    signoff_third   21e16c0  signoff       +68.9   -        +1.4     0         0    11,157 + 11,798
+   place_fenced    37fc51f  placement     -43.9   -227.8   -        -         -    -
+   cts_tree        87bb7ac  clock tree    -22.2   -33.6    -        -         -    -
+   grt_fenced      5e6e5c7  global route  -       -        -        2,594     -    -
    ==============  =======  ============  ======  =======  =======  ========  ===  ==============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
@@ -37,3 +40,9 @@ at FF (see their records); the hold column gives SS.
 
 The area column gives cells and taps, plus the macros where two figures are
 given. Hold is not judged before the clock trees are built.
+
+Runs ``place_fenced``, ``cts_tree`` and ``grt_fenced`` are one run of the
+flow in a clean checkout, resumed from the changed stage at each commit; the
+tree's slack is from the two-corner session at the tree stage. The clock
+figures of ``cts_tree`` are in its record.
+

@@ -44,11 +44,13 @@ load:
 	sed 's#@ROOT@#$(ROOT)#' load.sby > $(OUT_DIR)/load.sby
 	cd $(OUT_DIR) && sby -j 2 -f load.sby
 
-# Proof: the clock generator and AHB slave keep the load request low at the
-# first edge after the load unit's reset, and the power-up reset reaches the
-# state that the proof starts from.
-# Negative: a slave that keeps its request through rst_n (dpd_ahb line 252
-# without '|| !hclk_rst_n').
+# The clock generator and AHB slave keep the load request low at the first
+# edge after the load unit's reset, in two parts: ahb (the slave raises no
+# request from the first edge that sees the hclk side of rst_n until one that
+# sees it released with READY high) and release (no such edge comes before
+# the load unit leaves reset). powerup checks the state both start from.
+# Negatives: a slave that keeps its request through rst_n (dpd_ahb line 252
+# without '|| !hclk_rst_n'), and an hclk that may stop.
 request:
 	mkdir -p $(OUT_DIR)
 	sed -e '252s/(channel_ack || !hclk_rst_n)/(channel_ack)/' \

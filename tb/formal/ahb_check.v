@@ -72,7 +72,8 @@ module ahb_check (
     .eng_hs_error (eng_hs_error)
   );
 
-  // Start as the power-up reset leaves it: no request, any other state
+  // Start as the power-up reset leaves it: no request, the hclk side of
+  // rst_n asserted, any other state
   reg started = 1'b0;
 
   always @(posedge hclk) begin
@@ -81,7 +82,7 @@ module ahb_check (
 
   always @* begin
     if (!started) begin
-      assume (!dsp_hs_req && !eng_hs_req);
+      assume (!dsp_hs_req && !eng_hs_req && !hclk_rst_n);
     end
     if (blocked) begin
       assert (!dsp_hs_req);

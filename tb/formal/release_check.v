@@ -23,32 +23,29 @@ module release_check (
     end
   end
 
-  // hclk at any phase, each level held 2 to 3 ns, or up to 12 ns for the
-  // negative task
-`ifdef SLOW_HCLK
-  localparam [4:0] LONGEST = 5'd23;
-`else
-  localparam [4:0] LONGEST = 5'd5;
-`endif
-
+  // hclk at any phase, each level held 2 to 3 ns; the negative task lets
+  // it stop
   reg       hclk_past = 1'b0;
-  reg [4:0] hclk_steps = 5'd4;
+  reg [2:0] hclk_steps = 3'd4;
 
   always @($global_clock) begin
     hclk_past <= hclk;
     if (hclk != hclk_past) begin
-      hclk_steps <= 5'd1;
-    end else if (hclk_steps != 5'd31) begin
-      hclk_steps <= hclk_steps + 5'd1;
+      hclk_steps <= 3'd1;
+    end else if (hclk_steps != 3'd7) begin
+      hclk_steps <= hclk_steps + 3'd1;
     end
   end
 
   always @* begin
     if (hclk != hclk_past) begin
-      assume (hclk_steps >= 5'd4);
-    end else begin
-      assume (hclk_steps <= LONGEST);
+      assume (hclk_steps >= 3'd4);
     end
+`ifndef STOPPING_HCLK
+    if (hclk == hclk_past) begin
+      assume (hclk_steps <= 3'd5);
+    end
+`endif
   end
 
   // rst_n pulses of at least 3 ns from the stopped state

@@ -15,7 +15,7 @@ ahb_negative: expect fail
 release: mode prove
 release: multiclock on
 release_negative: mode bmc
-release_negative: depth 120
+release_negative: depth 240
 release_negative: multiclock on
 release_negative: expect fail
 powerup: multiclock on
@@ -29,7 +29,7 @@ release_negative: smtbmc yices
 
 [script]
 powerup: read_slang --single-unit cells.sv dpd_sync.sv dpd_reset_sync.sv dpd_reset_copy.sv dpd_clock_gate.sv dpd_clock_mux.sv dpd_clock_buffer.sv dpd_clkgen.sv dpd_ahb.sv request_env.sv --top request_env
-powerup: read_verilog -formal -DPOWERUP request_check.v
+powerup: read_verilog -formal request_check.v
 powerup: prep -top request_check
 powerup: zinit -all
 ahb: read_slang dpd_sync.sv dpd_ahb.sv --top dpd_ahb
@@ -41,7 +41,7 @@ ahb_negative: prep -top ahb_check
 release: read_slang --single-unit cells.sv dpd_reset_sync.sv dpd_reset_copy.sv dpd_clock_gate.sv dpd_clock_mux.sv dpd_clock_buffer.sv dpd_clkgen.sv release_env.sv --top release_env
 release_negative: read_slang --single-unit cells.sv dpd_reset_sync.sv dpd_reset_copy.sv dpd_clock_gate.sv dpd_clock_mux.sv dpd_clock_buffer.sv dpd_clkgen.sv release_env.sv --top release_env
 release: read_verilog -formal release_check.v
-release_negative: read_verilog -formal -DSLOW_HCLK release_check.v
+release_negative: read_verilog -formal -DSTOPPING_HCLK release_check.v
 release: prep -top release_check
 release_negative: prep -top release_check
 

@@ -1,4 +1,4 @@
-// Load request at the end of its reset: stimulus and property
+// Power-up reset of the clock generator and AHB slave: stimulus and property
 
 `include "state.svh"
 
@@ -107,47 +107,13 @@ module request_check (
   // Stopped generator, no request, READY low
   wire start_state = clkgen_state == `CLKGEN_STOPPED && requests == 2'b00 && !tables_ready;
 
-  // The request as the load unit samples it at the first edge after its reset
-  reg load_reset_seen = 1'b1;
-  reg late_request = 1'b0;
-
-  always @(posedge clk_dsp_root) begin
-    load_reset_seen <= load_reset;
-    late_request    <= load_reset_seen && !load_reset && load_request;
-  end
-
-`ifdef POWERUP
   // From all zeros, 80 ticks of rst_n low with any AHB traffic reach the
-  // start state
+  // state that the release and ahb tasks start from
   always @* begin
     assume (!rst_n);
     if (step_count == 8'd160) begin
       assert (start_state);
     end
   end
-`else
-  // From the start state, rst_n pulses of at least 3 ns
-  reg [3:0] low_steps = 4'd15;
-  reg       rst_n_past = 1'b0;
-
-  always @($global_clock) begin
-    rst_n_past <= rst_n;
-    if (rst_n) begin
-      low_steps <= 4'd0;
-    end else if (low_steps != 4'd15) begin
-      low_steps <= low_steps + 4'd1;
-    end
-  end
-
-  always @* begin
-    if (step_count == 8'd0) begin
-      assume (!rst_n && start_state);
-    end
-    if (rst_n && !rst_n_past) begin
-      assume (low_steps >= 4'd6);
-    end
-    assert (!late_request);
-  end
-`endif
 
 endmodule

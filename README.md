@@ -50,6 +50,10 @@ an unconstrained endpoint, then `signoff run --early` on that placement and
 the floorplan check with its negative run. It takes about 15 minutes on 8
 threads.
 
+Hand-off views for chip integration: `make handoff` writes GDS, netlists,
+abstract LEF, Liberty models, SPEF and self-contained SDCs under
+`build/handoff/` and reads each back (`doc/integration.rst`).
+
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`,
 `place`, `report`, `early`, `flowcheck`, `scan-sim` (shift simulation through
 every chain), `targets-check` (utilization, aspect, SLVT share, insertion
@@ -64,64 +68,55 @@ its inputs changes.
 
 ## Status
 
-The figures are from the third whole sign-off run (run `signoff_third`), on
-the layout that the scripts of commit 21e16c0 build, unless a row names
-another run. The design is not signed off: that run gave
+The design is not signed off. The last whole sign-off run is still run
+`signoff_third` (layout of commit 21e16c0):
 
     SIGNOFF FAIL helvite_dpd (not signed off): 25 passed; failed: slack, clocks,
     electrical
 
-and every failing item stands in `signoff/pending` with its figure.
+and every failing item stands in `signoff/pending` with its figure. Its
+figures are in the target table below. Release 1.0 has not been made: no
+`make signoff` of the current flow has reached a routed layout.
 
-Closed (passed in `signoff_third`): lock, size, design, structure, bench,
-coverage (97.8% lines, 97.4% branches), mutants (96.7%, control 90.0%),
-equiv, rtl, crossings (four listed schemes: synchronizers, handshake data,
-read data, reset), placement, grid and IR (1.15% static drop; design review
-DR-8), routing (0 router violations), DRC, LVS, macros, parasitics, gatesim,
-corners, power (89.5 mW on the workload), sdc, constrained, exceptions and
-goals (throughput 8.00 samples per arm per cycle, loop latency 10.0 ns).
-Functional setup passes at every corner: +68.9 ps SS, +324.2 ps TT, +455.2 ps
-FF. Among the project's own checks, the SLVT share (16.87%), the aspect
-(5.000:1), the four-state power-up simulation and the scan shift simulation
-pass; the shift simulation ran on the netlist of the final database of run
-`eco_first` (`make scan-sim SCAN_ODB=...`): all 16 chains return the pattern
-after their length.
+The flow has changed since that run, and the new flow has been run in a clean
+checkout through global route only (runs `place_fenced`, `cts_tree`,
+`grt_fenced`):
+
+- The outline is frozen in the settings (die 453.87 x 94.23 um) and the
+  floorplan stops when the cells no longer fit; every unit is fenced into its
+  own channel and the floorplan check refuses a stray cell (negative run in CI).
+- The clock trees are built by hand (`flow/scripts/cts.tcl`). On the tree
+  stage's database (placement parasitics, SS): `clk_dsp` 330.4 ps insertion,
+  `clk_dac` 403.6 ps, `clk_fr` 338.3 ps, skew 16 to 45 ps in `clk_dac`,
+  `clk_fr` and `hclk`, against 595 to 759 ps before. `clk_dsp` skew reads
+  234.0 ps because the reset copy that holds the gated `clk_dac` open sits on
+  its root beside the gate, and `clk_dsp`/`clk_dac` reads 109.5 ps at SS
+  (79.3 at TT, 67.6 at FF).
+- Hold is repaired after global route on its parasitics, one corner and mode a
+  session, and the post-route change reads its extracted SPEF back. Neither
+  has run on the new flow.
+- `scan_en` takes the 3 ns tester budget against both tester clocks on a
+  planned buffer tree. Against `hclk` it also meets the 2 ns crossing bound at
+  the `clk_dsp` flops, which reads about -3.5 ns at SS on the layout of run
+  `eco_first`; a false path for those crossings was matched to no path by
+  sign-off and was taken back.
+- Synthesis stops on a reset behind an inferred clock gate (negative run in
+  CI), and the specification lists the gated registers.
 
 Open:
 
-- Hold: -35.7 ps at FF on 937 endpoints in func and -35.1 ps on 892 in shift,
-  -14.7 ps at TT, all scan inputs; -2.7 ps at SS from `scan_in[15]`. The
-  post-route change judged its repairs without wire parasitics (its sessions
-  extract them but never read the SPEF back: on the worst path such a session
-  reads +76.3 ps where sign-off reads -35.7 ps; with the SPEF read back it
-  reads -35.7 ps too), and then rerouted every net
-  (the incremental reroute lost guides over moved pins and crashed the
-  router). The previous run (`signoff_second`) had
-  203 misses, worst -25.0 ps. Next: read the SPEF back in the change, repair
-  hold on global-route parasitics before detailed routing, and make the
-  post-route reroute incremental.
-- Shift setup: -238.6 ps on 633 scan-enable pins against the 2 ns bound from
-  the `scan_en` pin; its net is a chain of repair buffers. Next: a balanced
-  scan-enable tree.
-- Clock-pin slew 74.1 ps at TT on 2 pins (limit 60), and 9 signal pins over
-  0.32 ns at SS.
-- Clock trees miss every insertion-delay and skew target at SS (table
-  below). Sizing the root path (`flow/scripts/cts_size_roots.tcl`, run
-  `cts_sized`) took `clk_dac` from 771 to 518 ps and the
-  `clk_dsp`/`clk_dac` skew from 301 to 150 ps at the tree; it is not wired
-  into the flow yet. The gated branches, which hang below a separate tree
-  for the clock gates, and the record SRAMs' clock pins set the rest.
-- Utilization 57.2% against 52% +- 3: the tree, 13,020 hold buffers after the
-  tree and the repairs added 10,000 cells to a 53.0% placement.
-- The own skew check reads placement parasitics; the final stage writes no
-  SPEF yet.
-- Placement regions are not enforced, and some cells of slices 2 and 3
-  cross into the next channel.
-- Three mutant survivors remain in the last run's draw (in `dpd_load`,
-  `dpd_engine` and `dpd_clkgen`), each traced to logic whose effect no input
-  sequence that the interface allows can reach. No test was found for them.
-- STATUS.READY is not checked in the first four `hclk` cycles after a short
-  `rst_n`.
+- Global routing of the fenced placement does not converge: 2,594 overflows
+  after 50 iterations, all east of the central column, where the traffic to
+  the slices crosses the SRAM columns on M6 alone (run `grt_fenced`).
+- Hold, slew and the shift-mode setup of `signoff_third` (pending rows), not
+  yet judged on the new flow.
+- `STATUS` reads READY 1 in the first `hclk` cycle after a short `rst_n`: the
+  bench case `reset_first` fails five reads (`doc/test_plan.rst`, Known
+  misses). It is not in the sign-off run list, and the RTL is unchanged.
+- Three mutant survivors stay listed; two are proved unobservable by formal
+  runs (`tb/formal`), the proof for the third rule is undecided.
+- The hand-off views (`make handoff`, `doc/integration.rst`) have been built
+  and read back only from the database of run `eco_first`.
 
 ## RTL freeze
 
