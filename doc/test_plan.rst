@@ -216,9 +216,9 @@ Mutant survivors
 ----------------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-the bench must catch 26 and 14 of them. The draw of the last run
-(``build/tbwork/function``, default seed) leaves three survivors. No test was
-found for any of them. Each is shown below to change no output for any input
+the bench must catch 26 and 14 of them. The last run
+(``build/tbwork/function``, default seed) caught 29 and 18 and leaves three
+survivors. No test was found for any of them. Each is shown below to change no output for any input
 that the specification allows, and each stays listed as a survivor.
 
 .. table:: Survivors
@@ -251,7 +251,9 @@ asserted, which comes within one ``hclk`` period of the fall. The unit's reset
 ends 13 ticks after ``rst_n`` rises at the earliest, and READY stays low until
 after tick 34. With ``hclk`` at 5 ns and ``rst_n`` low for at least 3 ns, the
 request is low from at least 11 ns before the end of the reset until well after
-it.
+it. A reset that falls during a start lets that start finish first, so the
+unit's reset may end a few ticks after the fall, but READY has then been low
+since the reset before and no request stands.
 
 Two formal runs check this. ``load`` proves that the load unit and its
 mutant have equal outputs at every step for any inputs in which the request
@@ -309,8 +311,8 @@ open, ``run`` is 1 and ``divider_clear`` is 0, so ``dac_rises`` is
 ``~dac_phase`` whatever ``fr_phase`` holds. ``run`` is cleared 12 ticks after
 closing and ``divider_clear`` set 3 ticks later clears both phases, before the
 next start sets ``run`` again. The two differ only from a start state with
-the sequencer open and ``run`` low, which the 80-cycle power-up reset of the
-specification's Resets section leaves behind.
+the sequencer open and ``run`` low, and the 80-cycle power-up reset of the
+specification's Resets section leaves no such state.
 
 The formal run ``clkgen`` proves that the generator and its mutant have equal
 outputs (roots, every reset copy, tick phase, ``hclk`` reset, forwarded
@@ -322,40 +324,45 @@ Formal runs
 -----------
 
 The runs live in ``tb/formal``. You start them with ``make``, which writes to
-``build/formal`` unless you set ``OUT``::
+``build/formal`` unless you set ``OUT`` (a path from the project's root)::
 
-   make -C tb/formal all OUT=build/tbwork/formal/run
+   make -C tb/formal all
 
 Each run first makes its mutant and negative copies of the RTL with ``sed``
 and stops if a pattern no longer changes exactly the expected lines. It then
-runs SymbiYosys on every task, in multiclock mode wherever two clocks meet. A proof task must pass and
-a negative task must fail. Each proof starts from the state that the
+runs SymbiYosys on every task, in multiclock mode wherever two clocks meet.
+A proof task must pass and a negative task must fail. Each proof starts from the state that the
 power-up reset reaches, and the ``powerup`` task checks, by bounded model
 checking over the whole power-up window, that 80 ticks of ``rst_n`` from all
 zeros reach that state whatever the other inputs do.
 
-.. table:: Formal tasks (run ``tbwork/formal``)
+.. table:: Formal tasks (run ``build/tbwork/formal/final``, 2 min 13 s in all)
 
-   ========  ================  ===========  ============================================  =================
-   run       task              engine       claim                                         result
-   ========  ================  ===========  ============================================  =================
-   clkgen    powerup           smtbmc, 162  both copies stopped at step 160               pass, 9 s
+   ========  ================  =============  ============================================  =================
+   run       task              engine         claim                                         result
+   ========  ================  =============  ============================================  =================
+   clkgen    powerup           smtbmc, 162    both copies stopped at step 160               pass, 5 s
                                steps
-   clkgen    survivor          abc pdr      every generator output equal at every step    proved, 265 s
-   clkgen    negative          abc pdr      the same, with ``dac_rises`` from             fails at step 29
-                                            ``run & fr_phase``
-   load      survivor          abc pdr      every load output equal at every step         proved, 14 s
-   load      negative          abc pdr      the same, without the request rule            fails at step 7
-   request   powerup           smtbmc, 162  generator stopped, no request, READY low at   pass, 10 s
-                               steps        step 160
-   request   ahb               abc pdr      no request while blocked                      proved, 2 s
-   request   ahb_negative      smtbmc, 20   the same, with the slave's request kept       fails at step 6
-                               steps        through ``rst_n``
-   request   release           abc pdr      still blocked at the first edge after the     RELEASE
-                                            load unit's reset
-   request   release_negative  smtbmc, 240  the same, with an ``hclk`` that may stop      fails at step 93
+   clkgen    survivor          abc pdr        every generator output equal at every step    proved, 110 s
+   clkgen    negative          abc pdr        the same, with ``dac_rises`` from             fails at step 29
+                                              ``run & fr_phase``
+   load      survivor          abc pdr        every load output equal at every step         proved, 10 s
+   load      negative          abc pdr        the same, without the request rule            fails at step 7
+   request   powerup           smtbmc, 162    generator stopped, no request, READY low at   pass, 6 s
+                               steps          step 160
+   request   ahb               abc pdr        no request while blocked                      proved, 1 s
+   request   ahb_negative      smtbmc, 20     the same, with the slave's request kept       fails at step 6
+                               steps          through ``rst_n``
+   request   release           smtbmc,        still blocked at the first edge after the     proved, 7 s
+                               induction, 90  load unit's reset
                                steps
-   ========  ================  ===========  ============================================  =================
+   request   release_negative  smtbmc, 240    the same, with an ``hclk`` that may stop      fails at step 93
+                               steps
+   ========  ================  =============  ============================================  =================
+
+``abc pdr`` did not finish the ``release`` claim in 2 hours, and neither did a
+single ``request`` task that held the slave and the generator together. The
+induction succeeds at a depth of 68 steps (34 ticks).
 
 .. table:: Formal environment
 

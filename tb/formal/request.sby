@@ -13,6 +13,7 @@ ahb_negative: mode bmc
 ahb_negative: depth 20
 ahb_negative: expect fail
 release: mode prove
+release: depth 90
 release: multiclock on
 release_negative: mode bmc
 release_negative: depth 240
@@ -24,7 +25,7 @@ powerup: multiclock on
 powerup: smtbmc yices
 ahb: abc pdr
 ahb_negative: smtbmc yices
-release: abc pdr
+release: smtbmc yices
 release_negative: smtbmc yices
 
 [script]

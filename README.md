@@ -113,8 +113,9 @@ Open:
 - `STATUS` reads READY 1 in the first `hclk` cycle after a short `rst_n`: the
   bench case `reset_first` fails five reads (`doc/test_plan.rst`, Known
   misses). It is not in the sign-off run list, and the RTL is unchanged.
-- Three mutant survivors stay listed; two are proved unobservable by formal
-  runs (`tb/formal`), the proof for the third rule is undecided.
+- Three mutant survivors stay listed; two are proved unobservable at the ports
+  by formal runs (`tb/formal`, run `tbwork/formal/final`), the third
+  (record read enable) by a written proof only (`doc/test_plan.rst`).
 - The hand-off views (`make handoff`, `doc/integration.rst`) have been built
   and read back only from the database of run `eco_first`.
 
