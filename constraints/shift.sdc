@@ -52,12 +52,16 @@ set_input_delay {*}$hclk_outside -min 0 $ahb_in
 set_output_delay {*}$hclk_outside -max 3000 $ahb_out
 set_output_delay {*}$hclk_outside -min 0 $ahb_out
 
-# Capture crosses between hclk and clk_dsp through synchronizers and handshakes,
-# so these crossings are bounded for setup and free for hold as in functional mode
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
+# Capture crosses between hclk and clk_dsp registers through synchronizers and
+# handshakes, so these crossings are bounded for setup and free for hold as in
+# functional mode. The bound starts at the registers, not at the clock, so that
+# the tester's inputs (scan_en among them) keep the tester budget below.
+set hclk_regs [all_registers -clock hclk]
+set dsp_regs [all_registers -clock clk_dsp]
+set_max_delay 2000 -ignore_clock_latency -from $hclk_regs -to [get_clocks clk_dsp]
+set_false_path -hold -from $hclk_regs -to [get_clocks clk_dsp]
+set_max_delay 2000 -ignore_clock_latency -from $dsp_regs -to [get_clocks hclk]
+set_false_path -hold -from $dsp_regs -to [get_clocks hclk]
 
 # scan_en fans out to the scan flops of both tester clocks, so it meets the
 # tester budget against each of them
