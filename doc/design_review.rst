@@ -122,4 +122,14 @@ plan, and DR-15 to DR-23 from reading the routed design and its records. Test na
      - low
      - The final stage writes an extracted SPEF, which the check reads at SS, TT and FF.
      - ``make check-clock-skew`` on the final database.
+   * - DR-22
+     - ``STATUS.READY`` was not checked in the first four ``hclk`` cycles after a short ``rst_n``, though the requirements ask for an access in the first cycle after each reset ends.
+     - medium
+     - Bench case ``reset_first``: a STATUS read in every ``hclk`` cycle from the first after a minimum-length ``rst_n``.
+     - Bench run ``reset_first``. It fails: READY reads 1 in the first ``hclk`` cycle after a short ``rst_n``, before the clear has run. This is a listed miss of the design, not yet in the sign-off run list.
+   * - DR-23
+     - Three mutants survive the bench (load request arming, record read enable, divider phase tracking), each in logic that no allowed input reaches.
+     - low
+     - No test can show them at the ports. The specification says what each piece of logic is for, and the test plan gives the argument for each.
+     - Formal runs ``load``, ``request`` and ``clkgen`` (``make -C tb/formal all``) for survivors 9 and 110; survivor 98 rests on the written argument alone.
 

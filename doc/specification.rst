@@ -260,6 +260,13 @@ window of word w - 5. The record of arm A is:
 
 Other bits are written as zero.
 
+The I record SRAM is read only at the ``clk_dac`` edges outside the AHB slot
+(ticks 4i), which saves the read power of the slot edges. A read at a slot
+edge would return the same word whenever an update uses it, because the read
+address moves only with the write pointer at slot edges and the only write in
+between goes to another address, so the choice shows only as read power at
+the ports (test plan, mutant survivors).
+
 Monitor samples and pairing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -379,6 +386,14 @@ clock-to-output, about 60 ps in LVT at SS.
    clk_dac, gated   divider, clk_dsp     clock gate, adaptation
    clk_fr           divider, clk_dsp     clock buffer
    ===============  ===================  =======================
+
+The sequencer keeps its own copies of the two divider phases on the port clock
+(``dac_phase`` and ``fr_phase``), so that it knows at which tick ``clk_dac``
+rises without a timing path from the divider flops. It reads them only to
+choose the tick at which it closes the clocks; while it is open ``clk_dac``'s
+phase alone decides, and ``fr_phase`` matters only while the dividers finish
+their cycle after a stop. The power-up reset leaves no state in which the
+``fr_phase`` copy could be seen at the ports (test plan, mutant survivors).
 
 Each forwarded clock leaves from a leaf of its tree placed at its port, through
 a clock gate that is closed while ``rst_n`` is in effect. ``dac_clk`` comes from
@@ -580,6 +595,16 @@ low meanwhile. The model needs the exact timing:
 If the ``hclk`` side of ``rst_n`` is asserted at any ``hclk`` edge of an access
 to the ``clk_dsp`` side, or ``STATUS.READY`` is low when it starts, the access
 ends with ERROR.
+
+The rule in step 4 is built into each receiver as an arming delay: after its
+reset the receiver acts on no request until two ticks have passed, so that the
+request has been seen low through both synchronizer flops and not only as
+their reset value. No allowed input can show this delay at the ports, since
+the slave drops every request within one ``hclk`` period of the fall of
+``rst_n`` and ``STATUS.READY`` stays low until long after the receivers'
+reset ends. It guards against a request left high by a fault in the slave
+or an ``hclk`` that stops during reset. The test plan's section on mutant
+survivors gives the argument and the formal runs that check it.
 
 Floorplan
 ---------
