@@ -73,7 +73,8 @@
       "+test=reset_handshake",
       "+test=dr4_delay",
       "+test=dr6_slots",
-      "+test=load_errors"
+      "+test=load_errors",
+      "+test=reset_first"
     ],
     "timescale": "1ns/1ps"
   },

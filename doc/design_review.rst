@@ -125,8 +125,8 @@ plan, and DR-15 to DR-23 from reading the routed design and its records. Test na
    * - DR-22
      - ``STATUS.READY`` was not checked in the first four ``hclk`` cycles after a short ``rst_n``, though the requirements ask for an access in the first cycle after each reset ends.
      - medium
-     - Bench case ``reset_first``: a STATUS read in every ``hclk`` cycle from the first after a minimum-length ``rst_n``.
-     - Bench run ``reset_first``. It fails: READY reads 1 in the first ``hclk`` cycle after a short ``rst_n``, before the clear has run. This is a listed miss of the design, not yet in the sign-off run list.
+     - Bench case ``reset_first``: a STATUS read in every ``hclk`` cycle from the first after a minimum-length ``rst_n``. It found READY read as 1 at the first edge that sees the ``hclk`` side of ``rst_n``; the slave now registers READY together with that side of the reset.
+     - Bench run ``reset_first``, in the sign-off run list.
    * - DR-23
      - Three mutants survive the bench (load request arming, record read enable, divider phase tracking), each in logic that no allowed input reaches.
      - low

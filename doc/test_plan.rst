@@ -172,17 +172,18 @@ For both resets together, ``reset_both`` lets ``rst_n`` end inside
 ``rst_n`` still be asserted at the first edge after ``ahb_hresetn``, where a
 ``CTRL`` write and a table write must be refused.
 
-Known misses
-------------
+Misses found and fixed
+----------------------
 
-STATUS reads READY high in the first cycle after a short rst_n
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+STATUS read READY high in the first cycle after a short rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``reset_first`` fails five times. Each failing read is a ``STATUS`` read
-whose address phase ends at the first ``hclk`` edge that sees the ``hclk``
-side of ``rst_n`` asserted, with READY 1 before the reset.
+Run ``reset_first`` first failed five times on the RTL as frozen. Each failing
+read was a ``STATUS`` read whose address phase ended at the first ``hclk``
+edge that saw the ``hclk`` side of ``rst_n`` asserted, with READY 1 before the
+reset.
 
-.. table:: Failing reads in reset_first
+.. table:: Failing reads in reset_first before the fix
 
    ========  ==========  ===========  ========================  ========  ====
    transfer  hclk edge   edge time    rst_n low                 expected  seen
@@ -194,23 +195,15 @@ side of ``rst_n`` asserted, with READY 1 before the reset.
    605       4318        21592.3 ns   21587.95 to 21647.95 ns   0         1
    ========  ==========  ===========  ========================  ========  ====
 
-In the first four rows ``rst_n`` has already risen, so the read is the
-access in the first cycle after the reset. In the last row the 60 ns reset is
-still asserted. From the next edge on READY reads 0 until the ready edge, as
-expected, and accesses to the ``clk_dsp`` side and the engine at such an edge
-end with ERROR, as the 650 ps rounds of ``reset_dsp`` show.
-
-The slave answers ``STATUS`` from a register that takes the READY
-synchronizer's output in the address phase. The ``hclk`` reset synchronizer
-clears that synchronizer only at the same edge, so the read returns the value
-from before the reset. The access decode, which reads the ``hclk`` side of
-``rst_n`` directly, refuses other accesses at that edge. The interface's
-STATUS entry has READY at 1 only when the ``clk_dsp`` side is out of reset and
-the table clear has committed, and the specification's Resets section has
-READY show when accesses are accepted. READY at 1 in the cycle in which a
-``CTRL`` access is refused is therefore a miss. ``reset_first`` is not in
-the run list of ``design.json``, so sign-off does not run it. You run it by
-hand as shown above, with ``+test=reset_first``.
+The slave answered ``STATUS`` from a register that took the READY
+synchronizer's output in the address phase, and the ``hclk`` reset
+synchronizer cleared that synchronizer only at the same edge, so the read
+returned the value from before the reset, while the access decode, which reads
+the ``hclk`` side of ``rst_n`` directly, refused other accesses at that edge.
+The slave now registers READY as the synchronizer's output and the ``hclk``
+side of ``rst_n`` together, the same term that the decode uses. With that
+change ``reset_first`` passes and is in the run list of ``design.json``, so
+every sign-off run makes it.
 
 Mutant survivors
 ----------------

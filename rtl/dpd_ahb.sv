@@ -187,7 +187,7 @@ module dpd_ahb #(
     end else if (accept) begin
       read_select   <= READ_NONE;
       scratch_write <= 1'b0;
-      status_ready  <= ready_sync;
+      status_ready  <= ready_sync && hclk_rst_n;
       to_engine     <= select_engine;
       check_delay   <= ahb_hwrite && select_delay;
       if (address_error) begin
