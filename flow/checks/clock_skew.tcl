@@ -143,13 +143,33 @@ proc port_net_pins {port} {
           }
         }
       } else {
-        dict set found "[$inst getName]/[[$term getMTerm] getName]" 1
+        dict set found [string map {\\ ""} "[$inst getName]/[[$term getMTerm] getName]"] 1
       }
     }
   }
   return $found
 }
 set port_pins [port_net_pins clk_dsp]
+
+# The generator's reset copy that holds the gated clk_dac open sits on the clk_dsp
+# root beside the gate, ahead of the tree, so that the gate's enable is launched with
+# the gate's own clock (specification, clock generator). Registers hung on a root net
+# itself, not on a tree buffer below it, are reported apart like the port net's.
+foreach root {clk_dsp_root clk_dac_root clk_dac_gated clk_fr_root} {
+  set net [[ord::get_db_block] findNet $root]
+  if {$net eq "NULL"} {
+    puts "  FAIL  no root net $root"
+    incr failures
+    continue
+  }
+  foreach term [$net getITerms] {
+    set master [[[$term getInst] getMaster] getName]
+    if {![$term isOutputSignal] && ![regexp {^(BUF|HB|ICG)} $master] && ![[[$term getInst] getMaster] isBlock]} {
+      # The database escapes brackets in names, which timing names leave bare
+      dict set port_pins [string map {\\ ""} "[[$term getInst] getName]/[[$term getMTerm] getName]"] 1
+    }
+  }
+}
 
 # Take the late rising-edge latency of every register and macro clock pin
 set rows {}
@@ -168,7 +188,7 @@ foreach clock {clk_dsp clk_dac clk_dac_gated clk_fr hclk} {
     }
   }
   if {[llength $early]} {
-    puts "  note  $clock, [llength $early] flops on the port net left out: [join $early {, }]"
+    puts "  note  $clock, [llength $early] flops on the port or a root net left out: [join $early {, }]"
   }
   if {[llength $pins] == 0} {
     puts "  FAIL  $clock reaches no register"

@@ -335,18 +335,29 @@ proc latest_below {net} {
 }
 
 # Balance the channels of each root: delay each channel root whose latest flop is
-# early by delay buffers in front of it, CTS_BALANCE_STEP_PS each at SS
+# early by delay buffers in front of it, CTS_BALANCE_STEP_PS each at SS. The
+# divided roots (CTS_RELATED_ROOTS) aim at the clk_dsp target, with which their
+# flops exchange data, or at CTS_DOMAIN_SPREAD_PS below their own latest channel,
+# whichever is later. Aiming at their own latest channel put the slices' clk_dac
+# flops 70 ps after their clk_dsp flops, to follow the engine's deeper tree.
+set latest_of [dict create]
 dict for {root units} $channel_roots {
-  set latest [dict create]
   dict for {unit item} $units {
-    dict set latest $unit [latest_below [[[[lindex $item 0] getInst] findITerm Y] getNet]]
+    dict set latest_of $root $unit [latest_below [[[[lindex $item 0] getInst] findITerm Y] getNet]]
   }
+}
+set dsp_target [tcl::mathfunc::max {*}[dict values [dict get $latest_of clk_dsp_root]]]
+dict for {root units} $channel_roots {
+  set latest [dict get $latest_of $root]
   set target [tcl::mathfunc::max {*}[dict values $latest]]
+  if {$root in $::env(CTS_RELATED_ROOTS)} {
+    set target [expr {max($dsp_target, $target - $::env(CTS_DOMAIN_SPREAD_PS))}]
+  }
   dict for {unit item} $units {
     if {[dict get $latest $unit] < 0} {
       continue
     }
-    set count [expr {int(($target - [dict get $latest $unit]) / $::env(CTS_BALANCE_STEP_PS))}]
+    set count [expr {max(0, int(($target - [dict get $latest $unit]) / $::env(CTS_BALANCE_STEP_PS)))}]
     set term [lindex $item 0]
     lassign [[$term getInst] getLocation] x y
     for {set step 0} {$step < $count} {incr step} {
