@@ -68,54 +68,52 @@ its inputs changes.
 
 ## Status
 
-The design is not signed off. The last whole sign-off run is still run
-`signoff_third` (layout of commit 21e16c0):
+The design is not signed off, and release 1.0 has not been made. The last
+whole sign-off run is still run `signoff_third` (layout of commit 21e16c0):
 
     SIGNOFF FAIL helvite_dpd (not signed off): 25 passed; failed: slack, clocks,
     electrical
 
-and every failing item stands in `signoff/pending` with its figure. Its
-figures are in the target table below. Release 1.0 has not been made: no
-`make signoff` of the current flow has reached a routed layout.
+Its failing items stand in `signoff/pending` with their figures, and its
+figures are in the target table below. Run `signoff_fourth` (commits ef1806a
+and c4af1c6, `runs/signoff_fourth.rst`) of the current flow is under way in a
+clean checkout; it has passed global route and the hold sessions and was in
+detailed routing when this was written.
 
-The flow has changed since that run, and the new flow has been run in a clean
-checkout through global route only (runs `place_fenced`, `cts_tree`,
-`grt_fenced`):
+Closed since `signoff_third`, each with its run:
 
-- The outline is frozen in the settings (die 453.87 x 94.23 um) and the
-  floorplan stops when the cells no longer fit; every unit is fenced into its
-  own channel and the floorplan check refuses a stray cell (negative run in CI).
-- The clock trees are built by hand (`flow/scripts/cts.tcl`). On the tree
-  stage's database (placement parasitics, SS): `clk_dsp` 330.4 ps insertion,
-  `clk_dac` 403.6 ps, `clk_fr` 338.3 ps, skew 16 to 45 ps in `clk_dac`,
-  `clk_fr` and `hclk`, against 595 to 759 ps before. `clk_dsp` skew reads
-  234.0 ps because the reset copy that holds the gated `clk_dac` open sits on
-  its root beside the gate, and `clk_dsp`/`clk_dac` reads 109.5 ps at SS
-  (79.3 at TT, 67.6 at FF).
+- The outline is frozen in the settings (die 453.87 x 94.23 um); the
+  floorplan reports 51.7% and stops when the cells no longer fit.
+- Every unit is kept in its own channel and the floorplan check refuses a
+  stray cell (negative run in CI). Placing at density 0.52 in place of 0.60
+  keeps slices 2 and 3 in their channels before fencing, and global routing
+  went from 2,594 overflows after 50 iterations (run `grt_fenced`) to none,
+  807,107 um of wire, in 4 minutes (runs `place_density`, `signoff_fourth`).
+- The clock trees are built by hand (`flow/scripts/cts.tcl`), with the
+  divided roots balanced toward `clk_dsp`. On the tree stage's database
+  (placement parasitics) the project's own check passes at SS, TT and FF:
+  `clk_dsp` 337.1 ps insertion, `clk_dac` 406.3 ps, skew 9 to 50 ps per
+  domain, `clk_dsp`/`clk_dac` 79.7 ps at SS (run `cts_balance`). The routed
+  figures are not yet measured.
 - Hold is repaired after global route on its parasitics, one corner and mode a
-  session, and the post-route change reads its extracted SPEF back. Neither
-  has run on the new flow.
-- `scan_en` takes the 3 ns tester budget against both tester clocks on a
-  planned buffer tree. Against `hclk` it also meets the 2 ns crossing bound at
-  the `clk_dsp` flops, which reads about -3.5 ns at SS on the layout of run
-  `eco_first`; a false path for those crossings was matched to no path by
-  sign-off and was taken back.
+  session: 3,003 hold buffers (13,020 in `signoff_third`), hold +9.6 ps at
+  FF, then setup -3.0 ps at SS, on global-route parasitics.
+- `scan_en` takes the 3 ns tester budget against both tester clocks; the
+  shift-mode crossing bound now starts at the registers, and sign-off's
+  exceptions, constrained and sdc checks pass on it (early run in CI).
+- `STATUS` read READY 1 in the first `hclk` cycle after a short `rst_n`
+  (bench case `reset_first`); the slave now registers READY with the `hclk`
+  side of `rst_n`, and the case is in the sign-off run list.
 - Synthesis stops on a reset behind an inferred clock gate (negative run in
   CI), and the specification lists the gated registers.
 
 Open:
 
-- Global routing of the fenced placement does not converge: 2,594 overflows
-  after 50 iterations, all east of the central column, where the traffic to
-  the slices crosses the SRAM columns on M6 alone (run `grt_fenced`).
-- Hold, slew and the shift-mode setup of `signoff_third` (pending rows), not
-  yet judged on the new flow.
-- `STATUS` reads READY 1 in the first `hclk` cycle after a short `rst_n`: the
-  bench case `reset_first` fails five reads (`doc/test_plan.rst`, Known
-  misses). It is not in the sign-off run list, and the RTL is unchanged.
+- Sign-off of the current flow: slack, hold, slew and the clock figures on
+  the routed layout are not yet judged.
 - Three mutant survivors stay listed; two are proved unobservable at the ports
-  by formal runs (`tb/formal`, run `tbwork/formal/final`), the third
-  (record read enable) by a written proof only (`doc/test_plan.rst`).
+  by formal runs (`tb/formal`), the third (record read enable) by a written
+  argument only (`doc/test_plan.rst`).
 - The hand-off views (`make handoff`, `doc/integration.rst`) have been built
   and read back only from the database of run `eco_first`.
 
