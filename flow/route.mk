@@ -23,7 +23,7 @@ DETAILED_ROUTE_END_ITERATION ?= 40
 
 # Engineering change after routing: slew at SS, hold at FF, TT and SS in both
 # modes, then setup at SS, each on extracted parasitics
-ECO_SLEW_MARGIN ?= 15
+ECO_SLEW_MARGIN ?= 30
 ECO_HOLD_MARGIN ?= 8
 
 # Fill and stream out

@@ -53,13 +53,8 @@ switch $kind {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
   setup {
-    # No buffer is taken out here, so that every net that changes is a net of a
-    # new or changed cell, which eco_route.tcl routes again
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer,vt_swap"
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
   }
-}
-if {[llength [$block getInsts]] < [dict size $before]} {
-  error "$title removed cells, whose merged nets the route would miss"
 }
 
 # Legalize with the unchanged cells locked, so that only new and resized cells move
@@ -78,30 +73,19 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count what changed, and list the nets of every new, resized or moved cell, for
-# the route that follows
+# Count what changed, for the route that follows
 set changed 0
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     incr changed
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
-    }
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "$title: $added cells added, $changed cells new, resized or moved, [dict size $touched] nets touched"
+puts "$title: $added cells added, $changed cells new, resized or moved"
 set handle [open [file join $results [file rootname $::env(ECO_OUT)].changed] w]
 puts $handle $changed
-close $handle
-set handle [open [file join $results [file rootname $::env(ECO_OUT)].nets] w]
-puts $handle [join [dict keys $touched] \n]
 close $handle
 
 write_stage $::env(ECO_OUT)
