@@ -14,11 +14,12 @@ HOLD_SLACK_MARGIN   ?= 10
 
 # Routing
 MIN_CLK_ROUTING_LAYER ?= M4
-# With the units fenced, the traffic between the central column and the slices
-# crosses the SRAM columns on M6 alone: at 0.25 and 0.30 global routing stood at
-# 36,418 overflows after two iterations, at 0.10 and 0.20 at 8,383
-ROUTING_ADJUSTMENT_M2 ?= 0.20
-ROUTING_ADJUSTMENT    ?= 0.10
+# Part of each layer reserved for the detailed router, more of M2, which carries
+# most pin access. With the units' order kept in their channels the global route
+# clears at 0.25 and 0.30; at 0.10 and 0.20 it cleared too, but the detailed
+# router still had 26,686 violations after five iterations (run signoff_fourth).
+ROUTING_ADJUSTMENT_M2 ?= 0.30
+ROUTING_ADJUSTMENT    ?= 0.25
 DETAILED_ROUTE_END_ITERATION ?= 40
 
 # Engineering change after routing: slew at SS, hold at FF, TT and SS in both

@@ -54,3 +54,28 @@ more room and was kept.
 The flow places at 0.52 (``PLACE_DENSITY`` in ``flow/config.mk``). Placement
 slack after repair in the clean-checkout run of that commit was +75.5 ps at
 SS on placement parasitics.
+
+Order kept (commit after f59c07c)
+---------------------------------
+
+The run ``signoff_fourth`` at density 0.52 still had slices 2 and 3 packed
+against their channels' west edges (cell area 58% at x 380 to 390 um, 3% at
+x 420 um), its global route at a reserve of 0.25 and 0.30 stood at 903
+overflows after 10 iterations, all in slice 3's west edge, and its detailed
+router still had 26,686 violations after five iterations and 80 minutes. The
+strays had been moved back at a random depth, which lost the order in x that
+the global placer had found.
+
+Spreading each unit's cells evenly over its own channel in that order,
+straight from the global placer's result (the trial that failed above had
+spread cells that the stray move had already shuffled), then legalizing in
+the fences, scratch runs on the global placement of the density-0.52 trial:
+
+::
+
+   trial                              legalized HPWL  overflow (2 it., 0.25/0.30)  wirelength
+   strays moved back (0.52 above)     501,242 (+2%)   1,980                        742,216 um
+   order kept, spread over channel    453,886 (+4%)   119                          626,592 um
+
+The flow now spreads every unit this way, and reserves 0.25 of each layer
+and 0.30 of M2 at global route again.

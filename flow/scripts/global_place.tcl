@@ -43,9 +43,44 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Fence every unit into its own channel. The global placer's fences fail here
-# (GPL-0304), and timing pulls slices 2 and 3 and the load drivers west, so the
-# detailed placer, which honours regions, moves the cells that strayed.
+# Spread each unit's cells evenly over its own channel, in the order in x that the
+# global placer gave them. The placer pulls slices 2 and 3 west, toward the central
+# column and the engine; moving only the strays back, at a random depth, lost their
+# order and piled them against the channels' west edges (run place_density: 1,980
+# overflows after two global-route iterations at a reserve of 0.25, against 119
+# with the order kept, and 742,216 um of wire against 626,592).
+set cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set unit [fence_of $inst]
+  if {$unit eq ""} {
+    continue
+  }
+  set width [$master getWidth]
+  dict lappend cells $unit [list [expr {[lindex [$inst getLocation] 0] + $width / 2.0}] $inst $width \
+    [expr {double($width) * [$master getHeight]}]]
+}
+dict for {unit list} $cells {
+  lassign [dict get $spans $unit] lx ux
+  set total 0.0
+  foreach cell $list {
+    set total [expr {$total + [lindex $cell 3]}]
+  }
+  set sum 0.0
+  foreach cell [lsort -real -index 0 $list] {
+    lassign $cell center inst width area
+    set center [expr {$lx + ($sum + $area / 2.0) / $total * ($ux - $lx)}]
+    set sum [expr {$sum + $area}]
+    $inst setLocation [expr {max($lx, min($ux - $width, round($center - $width / 2.0)))}] [lindex [$inst getLocation] 1]
+  }
+  puts "spread [llength $list] cells of $unit over [expr {($ux - $lx) / double([$block getDbUnitsPerMicron])}] um"
+}
+
+# Legalize every unit inside its own channel. The global placer's fences fail here
+# (GPL-0304), but the detailed placer honours regions and groups.
 set fences [dict create]
 dict for {unit span} $spans {
   lassign $span lx ux
@@ -79,29 +114,6 @@ foreach inst [$block getInsts] {
   [dict get $fences $unit] addInst $inst
 }
 puts "fenced $fenced unit cells into [dict size $fences] channels"
-
-# Bring each stray cell into its channel, within the half nearer to where it was.
-# Set just inside the edge, the 3,874 cells of slice 3 that lay in slice 2's channel
-# crowded a band there that global routing could not clear (45,273 overflows).
-set strays 0
-foreach inst [$block getInsts] {
-  set unit [fence_of $inst]
-  if {$unit eq "" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-    continue
-  }
-  lassign [dict get $spans $unit] lx ux
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  if {$x >= $lx && $x + $width <= $ux} {
-    continue
-  }
-  set seed [expr {(1103515245 * $seed + 12345) % 2147483648}]
-  set depth [expr {($seed % 1000) * 0.5 * ($ux - $lx - $width) / 1000}]
-  set x [expr {$x < $lx ? $lx + $depth : $ux - $width - $depth}]
-  $inst setLocation [expr {round($x)}] $y
-  incr strays
-}
-puts "moved $strays stray cells into their channels"
 detailed_placement
 
 # Drop the fences, which would also keep the flow's later buffers out of every channel
