@@ -7,27 +7,31 @@ uncertainty. A dash means that the stage was not reached.
 
 .. table:: Runs
 
-   ==============  =======  ============  ======  =======  =======  ========  ===  ==============
-   run             commit   stage         WNS ps  TNS ps   hold ps  overflow  DRC  area um2
-   ==============  =======  ============  ======  =======  =======  ========  ===  ==============
-   synth_depth     ecbf9e3  synthesis     -       -        -        -         -    19,656 (D = 3)
-   bench_powerup   cd3d7f2  testbench     -       -        -        -         -    -
-   place_d3        66282ca  placement     +61.7   0.0      -        -         -    9,555 + 11,798
-   cts_first       66282ca  clock tree    -129.0  -585.0   -3.3     -         -    -
-   grt_first       66282ca  global route  -71.8   -3655.0  -495.0   0         -    -
-   drt_first       bd6f35f  detail route  -       -        -        -         0    -
-   signoff_first   bd6f35f  signoff       +11.8   -        -115.0   0         0    -
-   place_stitched  4fbb437  placement     -15.3   -15.3    -        -         -    9,616 + 11,798
-   place_copies    1a69ecd  placement     +164.2  0.0      -        -         -    9,605 + 11,798
-   route_second    3084fb2  global route  +115.2  0.0      -0.02    0         -    -
-   signoff_second  3084fb2  signoff       +102.2  -        +1.6     0         0    11,084 + 11,798
-   cts_sized       -        global route  +45.2   -        -        0         -    -
-   eco_first       21e16c0  post-route    -       -        -        0         0    -
-   signoff_third   21e16c0  signoff       +68.9   -        +1.4     0         0    11,157 + 11,798
-   place_fenced    37fc51f  placement     -43.9   -227.8   -        -         -    -
-   cts_tree        87bb7ac  clock tree    -22.2   -33.6    -        -         -    -
-   grt_fenced      5e6e5c7  global route  -       -        -        2,594     -    -
-   ==============  =======  ============  ======  =======  =======  ========  ===  ==============
+   ===============  =======  ============  ======  =======  =======  ========  ======  ===============
+   run              commit   stage         WNS ps  TNS ps   hold ps  overflow  DRC     area um2
+   ===============  =======  ============  ======  =======  =======  ========  ======  ===============
+   synth_depth      ecbf9e3  synthesis     -       -        -        -         -       19,656 (D = 3)
+   bench_powerup    cd3d7f2  testbench     -       -        -        -         -       -
+   place_d3         66282ca  placement     +61.7   0.0      -        -         -       9,555 + 11,798
+   cts_first        66282ca  clock tree    -129.0  -585.0   -3.3     -         -       -
+   grt_first        66282ca  global route  -71.8   -3655.0  -495.0   0         -       -
+   drt_first        bd6f35f  detail route  -       -        -        -         0       -
+   signoff_first    bd6f35f  signoff       +11.8   -        -115.0   0         0       -
+   place_stitched   4fbb437  placement     -15.3   -15.3    -        -         -       9,616 + 11,798
+   place_copies     1a69ecd  placement     +164.2  0.0      -        -         -       9,605 + 11,798
+   route_second     3084fb2  global route  +115.2  0.0      -0.02    0         -       -
+   signoff_second   3084fb2  signoff       +102.2  -        +1.6     0         0       11,084 + 11,798
+   cts_sized        -        global route  +45.2   -        -        0         -       -
+   eco_first        21e16c0  post-route    -       -        -        0         0       -
+   signoff_third    21e16c0  signoff       +68.9   -        +1.4     0         0       11,157 + 11,798
+   place_fenced     37fc51f  placement     -43.9   -227.8   -        -         -       -
+   cts_tree         87bb7ac  clock tree    -22.2   -33.6    -        -         -       -
+   grt_fenced       5e6e5c7  global route  -       -        -        2,594     -       -
+   place_density    a51e190  global route  -       -        -        69        -       -
+   cts_balance      c4af1c6  clock tree    +30.0   0.0      -        -         -       -
+   signoff_fourth   c4af1c6  detail route  -3.0    -3.0     +9.6     0         26,686  -
+   eco_incremental  e9bbc5b  post-route    -       -        -        -         -       -
+   ===============  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
 ``place_d3`` and use the stage scripts as committed in bd6f35f.
@@ -46,3 +50,9 @@ flow in a clean checkout, resumed from the changed stage at each commit; the
 tree's slack is from the two-corner session at the tree stage. The clock
 figures of ``cts_tree`` are in its record.
 
+
+Run ``place_density`` gives the overflow of a two-iteration scratch global
+route at a reserve of 0.10 and 0.20. Run ``signoff_fourth``'s slack and hold
+are from the global-route sessions (setup at SS after its repair, hold at FF
+after its repair, global-route parasitics); its DRC column is the detailed
+router's count when the run was stopped in its fifth iteration.

@@ -1,5 +1,5 @@
-Whole run signoff_fourth
-========================
+Whole run signoff_fourth (stopped in detailed routing)
+======================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout with an empty
 build folder and an empty HOME, at 8 threads: synthesis to placement at
@@ -30,3 +30,27 @@ Stages
 The slack before the global-route repair came from 181 slew misses on long
 nets (repair_design added 259 buffers on 132 nets); the worst path left after
 it ran from a gated ``clk_dsp`` flop in slice 3 through a NAND2x1 of 198 ps.
+
+Detailed routing
+----------------
+
+::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 52562.
+   [INFO DRT-0199]   Number of violations = 32131.
+   [INFO DRT-0199]   Number of violations = 30696.
+   ...
+   [INFO DRT-0199]   Number of violations = 26686.
+
+The router took about 17 minutes an iteration and still had 26,686
+violations after five (run ``drt_first``, unfenced: 18,345, 2,021, 1,150,
+17, 0 in 33 minutes). Shorts and end-of-line keep-outs on M2 to M4
+dominated. The run was stopped after 80 minutes of detailed routing, so it
+reached no post-route change, final stage or sign-off.
+
+A global route of this run's tree database at a reserve of 0.25 and 0.30
+(scratch, 10 iterations) read 903 overflows, all at x 370 to 390 um, the
+west edge of slice 3's channel, where the cell area reached 58% against 3%
+at its east edge. The cause and the fix that followed are in
+``place_density`` (order kept, commit e78cf45).
