@@ -75,10 +75,13 @@ whole sign-off run is still run `signoff_third` (layout of commit 21e16c0):
     electrical
 
 Its failing items stand in `signoff/pending` with their figures, and its
-figures are in the target table below. Run `signoff_fourth` (commits ef1806a
-and c4af1c6, `runs/signoff_fourth.rst`) of the current flow is under way in a
-clean checkout; it has passed global route and the hold sessions and was in
-detailed routing when this was written.
+figures are in the target table below. Run `signoff_fourth` of the current
+flow (commit c4af1c6, `runs/signoff_fourth.rst`) reached detailed routing in
+a clean checkout and was stopped there with 26,686 router violations after
+five iterations: slices 2 and 3 were still packed against their channels'
+west edges. Commit e78cf45 keeps the placer's order when it spreads each unit
+over its channel (`runs/place_density.rst`), and its run, `signoff_fifth`,
+was started in a clean checkout; its figures are not in this file yet.
 
 Closed since `signoff_third`, each with its run:
 
@@ -86,9 +89,11 @@ Closed since `signoff_third`, each with its run:
   floorplan reports 51.7% and stops when the cells no longer fit.
 - Every unit is kept in its own channel and the floorplan check refuses a
   stray cell (negative run in CI). Placing at density 0.52 in place of 0.60
-  keeps slices 2 and 3 in their channels before fencing, and global routing
-  went from 2,594 overflows after 50 iterations (run `grt_fenced`) to none,
-  807,107 um of wire, in 4 minutes (runs `place_density`, `signoff_fourth`).
+  and spreading each unit over its channel in the placer's order took a
+  two-iteration global route from 8,383 overflows (run `grt_fenced`'s
+  placement) to 119 at a larger reserve (0.25 in place of 0.10), and the wire
+  from 963,270 to 626,592 um (run `place_density`). Whether the detailed
+  router now converges is what run `signoff_fifth` shows.
 - The clock trees are built by hand (`flow/scripts/cts.tcl`), with the
   divided roots balanced toward `clk_dsp`. On the tree stage's database
   (placement parasitics) the project's own check passes at SS, TT and FF:
@@ -109,8 +114,12 @@ Closed since `signoff_third`, each with its run:
 
 Open:
 
-- Sign-off of the current flow: slack, hold, slew and the clock figures on
-  the routed layout are not yet judged.
+- Sign-off of the current flow: no run of it has reached a routed layout, so
+  slack, hold, slew and the clock figures on the routed layout are not yet
+  judged.
+- The post-route change routes the whole design again when it changes a
+  cell; routing only the touched nets crashed the detailed router (run
+  `eco_incremental`).
 - Three mutant survivors stay listed; two are proved unobservable at the ports
   by formal runs (`tb/formal`), the third (record read enable) by a written
   argument only (`doc/test_plan.rst`).
