@@ -31,6 +31,7 @@ uncertainty. A dash means that the stage was not reached.
    cts_balance      c4af1c6  clock tree    +30.0   0.0      -        -         -       -
    signoff_fourth   c4af1c6  detail route  -3.0    -3.0     +9.6     0         26,686  -
    eco_incremental  e9bbc5b  post-route    -       -        -        -         -       -
+   signoff_fifth    e78cf45  global route  +116.1  0.0      -12.4    0         -       -
    ===============  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
@@ -56,3 +57,7 @@ route at a reserve of 0.10 and 0.20. Run ``signoff_fourth``'s slack and hold
 are from the global-route sessions (setup at SS after its repair, hold at FF
 after its repair, global-route parasitics); its DRC column is the detailed
 router's count when the run was stopped in its fifth iteration.
+
+Run ``signoff_fifth``'s row gives its global-route sessions (setup at SS,
+hold at FF in ``func``, global-route parasitics); its detailed routing had
+not ended when the row was written.

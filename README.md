@@ -80,8 +80,11 @@ flow (commit c4af1c6, `runs/signoff_fourth.rst`) reached detailed routing in
 a clean checkout and was stopped there with 26,686 router violations after
 five iterations: slices 2 and 3 were still packed against their channels'
 west edges. Commit e78cf45 keeps the placer's order when it spreads each unit
-over its channel (`runs/place_density.rst`), and its run, `signoff_fifth`,
-was started in a clean checkout; its figures are not in this file yet.
+over its channel (`runs/place_density.rst`). Its run, `signoff_fifth`
+(`runs/signoff_fifth.rst`), in a clean checkout, reached detailed routing
+with 0 global-route overflows, 706,619 um of wire, setup +116.1 ps at SS and
+3,167 hold buffers on global-route parasitics (hold -12.4 ps at FF left for
+the post-route change); its routed figures are not in this file yet.
 
 Closed since `signoff_third`, each with its run:
 
@@ -94,6 +97,9 @@ Closed since `signoff_third`, each with its run:
   placement) to 119 at a larger reserve (0.25 in place of 0.10), and the wire
   from 963,270 to 626,592 um (run `place_density`). Whether the detailed
   router now converges is what run `signoff_fifth` shows.
+- Timing on global-route parasitics in run `signoff_fifth`: setup +116.1 ps
+  at SS after hold repair, against -130.9 ps before repair in
+  `signoff_fourth`.
 - The clock trees are built by hand (`flow/scripts/cts.tcl`), with the
   divided roots balanced toward `clk_dsp`. On the tree stage's database
   (placement parasitics) the project's own check passes at SS, TT and FF:
@@ -101,8 +107,8 @@ Closed since `signoff_third`, each with its run:
   domain, `clk_dsp`/`clk_dac` 79.7 ps at SS (run `cts_balance`). The routed
   figures are not yet measured.
 - Hold is repaired after global route on its parasitics, one corner and mode a
-  session: 3,003 hold buffers (13,020 in `signoff_third`), hold +9.6 ps at
-  FF, then setup -3.0 ps at SS, on global-route parasitics.
+  session: 3,167 hold buffers in run `signoff_fifth` (13,020 in
+  `signoff_third`).
 - `scan_en` takes the 3 ns tester budget against both tester clocks; the
   shift-mode crossing bound now starts at the registers, and sign-off's
   exceptions, constrained and sdc checks pass on it (early run in CI).
