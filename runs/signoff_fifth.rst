@@ -31,3 +31,20 @@ on global-route parasitics before repair.
 The FF ``func`` session's report lists no hold path under +10.1 ps, while its
 worst hold slack reads -12.4 ps; the check that gives it was not read in this
 session and is left to the post-route change and sign-off.
+
+Detailed routing
+----------------
+
+::
+
+   [INFO DRT-0199]   Number of violations = 22282.
+   [INFO DRT-0199]   Number of violations = 5686.
+   [INFO DRT-0199]   Number of violations = 4154.
+   [INFO DRT-0199]   Number of violations = 1853.
+   [INFO DRT-0199]   Number of violations = 1600.
+   [INFO DRT-0199]   Number of violations = 1439.
+
+Against ``signoff_fourth`` (52,562, 32,131, 30,696, ..., 26,686 after five
+iterations of about 17 minutes) the router converges, at about 6 minutes an
+iteration, 596,473 um of wire. End-of-line keep-outs and shorts on M2 to M4
+are most of what is left after six iterations.
