@@ -43,8 +43,11 @@ Detailed routing
    [INFO DRT-0199]   Number of violations = 1853.
    [INFO DRT-0199]   Number of violations = 1600.
    [INFO DRT-0199]   Number of violations = 1439.
+   [INFO DRT-0199]   Number of violations = 1214.
+   [INFO DRT-0199]   Number of violations = 1026.
 
 Against ``signoff_fourth`` (52,562, 32,131, 30,696, ..., 26,686 after five
 iterations of about 17 minutes) the router converges, at about 6 minutes an
 iteration, 596,473 um of wire. End-of-line keep-outs and shorts on M2 to M4
-are most of what is left after six iterations.
+are most of what was left after six iterations. The run was still routing
+after eight iterations when this record was written.
