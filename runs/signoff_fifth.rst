@@ -45,9 +45,20 @@ Detailed routing
    [INFO DRT-0199]   Number of violations = 1439.
    [INFO DRT-0199]   Number of violations = 1214.
    [INFO DRT-0199]   Number of violations = 1026.
+   [INFO DRT-0199]   Number of violations = 926.
+   [INFO DRT-0199]   Number of violations = 882.
 
 Against ``signoff_fourth`` (52,562, 32,131, 30,696, ..., 26,686 after five
 iterations of about 17 minutes) the router converges, at about 6 minutes an
 iteration, 596,473 um of wire. End-of-line keep-outs and shorts on M2 to M4
 are most of what was left after six iterations. The run was still routing
-after eight iterations when this record was written.
+after ten iterations when this record was written.
+
+The router's marker file after iteration 10 (``5_2_route_drc.rpt-10.rpt``,
+721 markers) puts 674 of them in one spot, x 370 to 380 um and y 60 to
+80 um: slice 3's channel just east of the pins of SRAM (0,3), whose edge is
+at x 366.6 um. Nearly all name nets of slice 3 (1,285 mentions, against 37
+for slice 0), with end-of-line keep-outs (348) and shorts (161) first. The
+rest of the die is clean but for a few markers in slice 0. What is left to
+try there: a partial placement blockage in front of that SRAM's pins, so
+that fewer cells compete for the tracks that reach them.
