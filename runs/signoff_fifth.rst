@@ -47,12 +47,14 @@ Detailed routing
    [INFO DRT-0199]   Number of violations = 1026.
    [INFO DRT-0199]   Number of violations = 926.
    [INFO DRT-0199]   Number of violations = 882.
+   (iterations 11 to 15: 721, 634, 624, 592, 495)
 
 Against ``signoff_fourth`` (52,562, 32,131, 30,696, ..., 26,686 after five
 iterations of about 17 minutes) the router converges, at about 6 minutes an
 iteration, 596,473 um of wire. End-of-line keep-outs and shorts on M2 to M4
 are most of what was left after six iterations. The run was still routing
-after ten iterations when this record was written.
+after fifteen iterations (495 violations, 2 h 20 min) when this record was
+written.
 
 The router's marker file after iteration 10 (``5_2_route_drc.rpt-10.rpt``,
 721 markers) puts 674 of them in one spot, x 370 to 380 um and y 60 to

@@ -85,8 +85,8 @@ over its channel (`runs/place_density.rst`). Its run, `signoff_fifth`
 with 0 global-route overflows, 706,619 um of wire, setup +116.1 ps at SS and
 3,167 hold buffers on global-route parasitics (hold -12.4 ps at FF left for
 the post-route change). Its detailed router converges (22,282 violations
-after the first iteration, 1,026 after the eighth, at about 7 minutes an
-iteration) but had not finished when this was written, so the run has no
+after the first iteration, 495 after the fifteenth, most of them in one spot
+beside the pins of SRAM (0,3)) but had not finished when this was written, so the run has no
 post-route change, final layout or sign-off verdict yet.
 
 Closed since `signoff_third`, each with its run:
