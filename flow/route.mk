@@ -10,7 +10,10 @@ CTS_BALANCE_STEP_PS ?= 22
 # latest channel their channels may stay
 CTS_RELATED_ROOTS   ?= clk_dac_root clk_fr_root
 CTS_DOMAIN_SPREAD_PS ?= 40
-HOLD_SLACK_MARGIN   ?= 10
+# Hold is repaired before routing with a margin wider than the post-route
+# change's, so that the change, which routes every net again when it moves a
+# cell, finds nothing to do where global-route and extracted delays agree
+HOLD_SLACK_MARGIN   ?= 25
 
 # Routing
 MIN_CLK_ROUTING_LAYER ?= M4
@@ -23,9 +26,11 @@ ROUTING_ADJUSTMENT    ?= 0.25
 DETAILED_ROUTE_END_ITERATION ?= 40
 
 # Engineering change after routing: slew at SS, hold at FF, TT and SS in both
-# modes, then setup at SS, each on extracted parasitics
-ECO_SLEW_MARGIN ?= 30
-ECO_HOLD_MARGIN ?= 8
+# modes, then a setup check at SS, each on extracted parasitics. Its margins lie
+# inside those of the repairs before routing (slew 20%, hold 25 ps), since any
+# cell that it moves costs a full detailed route.
+ECO_SLEW_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
 
 # Fill and stream out
 FILL_CELLS      ?= $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -70,7 +75,7 @@ $(OBJECTS)/final.stamp: $(RESULTS)/5_3_eco.odb FORCE
 $(RESULTS)/4_cts.odb: $(OBJECTS)/cts.stamp
 	$(OPENROAD) -log $(LOGS)/4_cts.log $(SCRIPTS)/cts.tcl
 $(RESULTS)/5_1_grt_setup.odb: $(OBJECTS)/global_route.stamp
-	$(OPENROAD) -log $(LOGS)/5_1_grt.log $(SCRIPTS)/global_route.tcl
+	$(OPENROAD) -log $(LOGS)/5_1_grt_setup.log $(SCRIPTS)/global_route.tcl
 
 # Hold on global-route parasitics, one corner and one mode a session, FF first,
 # then setup at SS

@@ -3,7 +3,7 @@
 # One corner and one mode a session, on parasitics extracted from the routed
 # wires and read back into the timer. ECO_KIND slew repairs slew, capacitance and
 # fanout at SS; hold repairs hold at ECO_CORNER with the constraints ECO_SDC;
-# setup checks and repairs setup at SS after the hold sessions. Only new and
+# setup checks setup at SS after the hold sessions. Only new and
 # resized cells move, and eco_route.tcl routes the design again when any did.
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -53,7 +53,9 @@ switch $kind {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
   setup {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+    # Checked, not repaired: on a routed database read back, repair_timing -setup
+    # stopped the tool with a segmentation fault in each sequence tried (pin swap,
+    # rebuffering, sizing), in the global router's callbacks (runs/eco_in_place.rst)
   }
 }
 
