@@ -12,8 +12,10 @@ CTS_RELATED_ROOTS   ?= clk_dac_root clk_fr_root
 CTS_DOMAIN_SPREAD_PS ?= 40
 # Hold is repaired before routing with a margin wider than the post-route
 # change's, so that the change, which routes every net again when it moves a
-# cell, finds nothing to do where global-route and extracted delays agree
-HOLD_SLACK_MARGIN   ?= 25
+# cell, finds nothing to do where global-route and extracted delays agree. At
+# 25 ps the FF session had added 10,392 buffers and was still adding (against
+# 2,858 at 10 ps), so the gap is 10 ps before routing against 5 ps after.
+HOLD_SLACK_MARGIN   ?= 10
 
 # Routing
 MIN_CLK_ROUTING_LAYER ?= M4
@@ -27,7 +29,7 @@ DETAILED_ROUTE_END_ITERATION ?= 40
 
 # Engineering change after routing: slew at SS, hold at FF, TT and SS in both
 # modes, then a setup check at SS, each on extracted parasitics. Its margins lie
-# inside those of the repairs before routing (slew 20%, hold 25 ps), since any
+# inside those of the repairs before routing (slew 20%, hold 10 ps), since any
 # cell that it moves costs a full detailed route.
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5

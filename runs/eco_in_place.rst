@@ -52,7 +52,10 @@ setup session now checks and reports setup at SS on the extracted parasitics
 and does not repair; sign-off judges setup.
 
 What follows from both: a change after routing costs a full detailed route,
-so the flow makes it rare. Hold is repaired before routing with a 25 ps margin
-(10 before) and the change with 5 ps (8 before); slew before routing with 20%
-and the change with 10% (30 before), so that the change moves cells only where
-the extracted wires differ from the global route's by more than the gap.
+so the flow makes it rare. Hold is repaired before routing with a 10 ps margin
+and the change with 5 ps (8 before); slew before routing with 20% and the
+change with 10% (30 before), so that the change moves cells only where the
+extracted wires differ from the global route's by more than the gap. A margin
+of 25 ps before routing was tried in a scratch run of the flow: its FF
+session had added 10,392 hold buffers after 9,630 repair iterations (2,858 at
+10 ps) and was stopped.
