@@ -79,6 +79,42 @@ dict for {unit list} $cells {
   puts "spread [llength $list] cells of $unit over [expr {($ux - $lx) / double([$block getDbUnitsPerMicron])}] um"
 }
 
+# Spread each unit's cells evenly over the core height too, in upright stripes of
+# its channel, in the order in y that the global placer gave them. Spread in x
+# alone, slice 3 filled 87% of the 10 um in front of SRAM (0,3)'s upper pins and
+# 2% in front of its lower ones (run signoff_fifth's flow at placement), and its
+# detailed router left 674 of 721 markers there after ten iterations.
+set stripe_width [expr {round($::env(PLACE_STRIPE_UM) * [$block getDbUnitsPerMicron])}]
+set core_ly [$core yMin]
+set core_height [$core dy]
+dict for {unit list} $cells {
+  lassign [dict get $spans $unit] lx ux
+  set count [expr {max(1, round(double($ux - $lx) / $stripe_width))}]
+  set stripes [dict create]
+  foreach cell $list {
+    lassign $cell center inst width area
+    set x [expr {[lindex [$inst getLocation] 0] + $width / 2.0}]
+    set index [expr {min($count - 1, max(0, int(($x - $lx) * $count / double($ux - $lx))))}]
+    set height [[$inst getMaster] getHeight]
+    dict lappend stripes $index [list [expr {[lindex [$inst getLocation] 1] + $height / 2.0}] $inst $height $area]
+  }
+  dict for {index stripe} $stripes {
+    set total 0.0
+    foreach cell $stripe {
+      set total [expr {$total + [lindex $cell 3]}]
+    }
+    set sum 0.0
+    foreach cell [lsort -real -index 0 $stripe] {
+      lassign $cell center inst height area
+      set center [expr {$core_ly + ($sum + $area / 2.0) / $total * $core_height}]
+      set sum [expr {$sum + $area}]
+      set y [expr {max($core_ly, min($core_ly + $core_height - $height, round($center - $height / 2.0)))}]
+      $inst setLocation [lindex [$inst getLocation] 0] $y
+    }
+  }
+  puts "spread the cells of $unit over the core height in $count stripes"
+}
+
 # Legalize every unit inside its own channel. The global placer's fences fail here
 # (GPL-0304), but the detailed placer honours regions and groups.
 set fences [dict create]
