@@ -32,6 +32,8 @@ uncertainty. A dash means that the stage was not reached.
    signoff_fourth   c4af1c6  detail route  -3.0    -3.0     +9.6     0         26,686  -
    eco_incremental  e9bbc5b  post-route    -       -        -        -         -       -
    signoff_fifth    e78cf45  global route  +116.1  0.0      -12.4    0         -       -
+   eco_in_place     ac8c80d  post-route    -       -        -        -         -       -
+   place_stripes    fde2337  detail route  +23.2   0.0      +9.5     0         0       -
    ===============  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
@@ -61,3 +63,9 @@ router's count when the run was stopped in its fifth iteration.
 Run ``signoff_fifth``'s row gives its global-route sessions (setup at SS,
 hold at FF in ``func``, global-route parasitics); its detailed routing had
 not ended when the row was written.
+
+Run ``eco_in_place`` ran the post-route change's sessions on the flow's
+``gcd`` example for the same kit, not on this design (its record). Run
+``place_stripes`` gives its global-route sessions (setup at SS after the
+hold sessions, hold at FF in ``func``, global-route parasitics) and the
+detailed router's count at the end of its route.

@@ -1,5 +1,5 @@
 Post-route change in place, on a small routed block (failed)
-===========================================================
+============================================================
 
 The post-route change routes the whole design again whenever a session moves
 a cell (``flow/scripts/eco_route.tcl``), which costs a full detailed route.
