@@ -193,6 +193,14 @@ proc channel_of {x} {
   return $best
 }
 
+# The half perimeter of a list of located terms, in database units
+proc load_span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set spread_gates 0
+
 # The input pins of a net with their places
 proc located_loads {net} {
   set items {}
@@ -248,6 +256,12 @@ foreach root {clk_dsp_root clk_dac_root clk_dac_gated clk_fr_root hclk} {
       set loads [located_loads $gated]
       if {[llength $loads] > $::env(CTS_LEAF_SINKS)} {
         buffer_groups $leaf_cell $gated [split_groups $loads $::env(CTS_LEAF_SINKS)] ${root}_gated_leaf
+      } elseif {[llength $loads] > $::env(CTS_LEAF_SINKS) / 2 && [load_span $loads] > $::env(CTS_GATE_SPAN_UM) * $dbu} {
+        # A gate whose flops lie far apart gets two leaves, one for each half:
+        # u_ahb's 17 flops on one gate over 88 um of a narrow channel had
+        # 65 ps of clock-pin slew at TT against 60 (run signoff_sixth)
+        buffer_groups $leaf_cell $gated [split_groups $loads [expr {([llength $loads] + 1) / 2}]] ${root}_gated_leaf
+        incr ::spread_gates
       }
       dict lappend gates $unit $item
     } else {
@@ -303,6 +317,7 @@ foreach root {clk_dsp_root clk_dac_root clk_dac_gated clk_fr_root hclk} {
   }
   puts "$root: [dict size [dict get $channel_roots $root]] channel roots, trunk of $stages stages"
 }
+puts "$spread_gates clock gates with flops over more than $::env(CTS_GATE_SPAN_UM) um given two leaves"
 detailed_placement
 
 # Time the trees at SS on placement parasitics, with clock wires as M5

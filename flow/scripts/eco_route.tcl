@@ -1,10 +1,13 @@
-# Route the changed design anew
+# Route the changed design anew from the kept guides
 #
-# Rerouting only the nets that the change touched, with the incremental global
-# router on a database read back, left nets without guides over their moved pins
-# and crashed the detailed router (checkConnectivity, then a segmentation fault).
-# Every signal wire is taken up here and the design is routed as in
-# global_route.tcl and detail_route.tcl, without their repairs.
+# Rerouting only the nets that the change touched, around the kept wires of the
+# others, broke untouched nets in the detailed router (runs/eco_incremental.rst,
+# runs/eco_in_place.rst). Routing the whole design from a new global route moved
+# the clock trees' wires and with them the clock arrivals, by up to 21 ps between
+# clk_dsp and clk_dac and 20 ps on scan_en's paths (runs/eco_keep_guides.rst).
+# Here every signal wire is taken up, and the detailed router routes the design
+# from the guides of the global-route stage, which eco.tcl renewed only for the
+# nets that the change touched.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 read_stage $::env(ECO_IN)
@@ -38,9 +41,6 @@ puts "eco route: took up the wires of $count nets"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(ROUTING_ADJUSTMENT_M2)
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
 
 set markers $reports/5_3_eco_drc.rpt
 set start [clock seconds]
