@@ -32,6 +32,7 @@ export RESULTS_DIR := $(abspath $(RESULTS))
 export REPORTS_DIR := $(abspath $(REPORTS))
 export OBJECTS_DIR := $(abspath $(OBJECTS))
 export SCRIPTS_DIR := $(abspath $(SCRIPTS))
+export FLOW_CHECKS_DIR := $(abspath $(FLOW_DIR)/checks)
 
 # Settings that each stage depends on
 SYNTH_VARS     := DESIGN_NAME CORR_DEPTH VT_LIST CLOCK_PERIOD_PS DFF_LIB DONT_USE_CELLS CLOCK_GATE_CELL \

@@ -17,7 +17,7 @@ TREE_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_2_route.o
 TREE_SPEF ?= $(if $(filter %6_final.odb,$(TREE_ODB)),$(RESULTS)/6_final.spef)
 SKEW_REPORT ?= $(REPORTS)/clock_skew.rpt
 
-.PHONY: targets-check targets-check-negative signoff check-utilization check-vt-share check-clock-skew check-fourstate
+.PHONY: targets-check targets-check-negative signoff check-utilization check-vt-share check-clock-skew check-fourstate check-routed-nets
 
 check-utilization:
 	@mkdir -p $(CHECKS_BUILD)
@@ -36,12 +36,17 @@ else
 	  THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) $(CHECKS_DIR)/clock_skew.tcl
 endif
 
+# Every signal net of the layout has wires (also run inside the post-route change)
+check-routed-nets:
+	@mkdir -p $(CHECKS_BUILD)
+	CHECK_ODB=$(LAYOUT_ODB) $(CHECK_OPENROAD) -log $(CHECKS_BUILD)/routed_nets.log $(CHECKS_DIR)/routed_nets.tcl
+
 check-fourstate:
 	FOURSTATE_DIR=$(CHECKS_BUILD)/fourstate $(CHECKS_DIR)/fourstate_sim
 
 # Run every check even after a failure, then fail if any did
 targets-check:
-	$(MAKE) -k check-utilization check-vt-share check-clock-skew check-fourstate
+	$(MAKE) -k check-utilization check-vt-share check-clock-skew check-fourstate check-routed-nets
 
 # Each check must refuse its input under a bound that the design can't meet
 define expect_failure
