@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Each finding below names
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Findings DR-1 to
 DR-11 come from the first round, DR-12 to DR-14 from a second reading of the
-plan, and DR-15 to DR-23 from reading the routed design and its records. Test names are runs of the top-level testbench (``+test=NAME``).
+plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 and DR-25 from the detailed routes and post-route changes of the current flow. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -91,7 +91,7 @@ plan, and DR-15 to DR-23 from reading the routed design and its records. Test na
      - The stock tree builder gives each inferred clock gate a tree of its own below a separate tree for the gates, with 8 buffer levels to the flops: 595 ps of ``clk_dsp`` insertion and 278 ps of ``clk_dsp``/``clk_dac`` skew at SS.
      - high
      - Trees built by hand: sized and isolated root paths, per channel leaves, branches and a channel root, gates among the leaves, a trunk of equal stage count, measured balancing, SRAM clock pins on their own buffers one level above the leaves.
-     - The project's own insertion-delay and skew check on the final SPEF at SS, TT and FF (``make check-clock-skew``); runs ``cts_tree`` and the release run.
+     - The project's own insertion-delay and skew check on the final SPEF at SS, TT and FF (``make check-clock-skew``); runs ``cts_tree`` and ``signoff_seventh``. On the routed layout every insertion delay and per-domain skew passes; ``clk_dsp``/``clk_dac`` misses at SS only, between the enable flop of the forwarded DAC clock gate and that gate (README, *Status*).
    * - DR-16
      - Synthesis infers a clock gate for every enable register of four bits or more, which the specification did not state, and a gated register would miss a synchronous reset while its gate is closed.
      - medium
@@ -115,8 +115,8 @@ plan, and DR-15 to DR-23 from reading the routed design and its records. Test na
    * - DR-20
      - Hold was repaired on placement estimates and the post-route change never read its extracted parasitics back.
      - high
-     - Hold is repaired after global routing on its parasitics, one corner and one mode a session, then setup at SS; the post-route change reads the extracted SPEF back and keeps the route when nothing changed.
-     - Sign-off timing in both modes at SS, TT and FF; the release run's record gives the hold buffer count.
+     - Hold is repaired after global routing on its parasitics, one corner and one mode a session, then setup at SS; the post-route change reads the extracted SPEF back, keeps the route when nothing changed, and otherwise routes from the kept guides (DR-25).
+     - Sign-off timing in both modes at SS, TT and FF (run ``signoff_seventh``); its record gives the hold buffer count.
    * - DR-21
      - The own skew check and the cross-clock skew report read placement parasitics.
      - low
@@ -132,4 +132,13 @@ plan, and DR-15 to DR-23 from reading the routed design and its records. Test na
      - low
      - No test can show them at the ports. The specification says what each piece of logic is for, and the test plan gives the argument for each.
      - Formal runs ``load``, ``request`` and ``clkgen`` (``make -C tb/formal all``) for survivors 9 and 110; survivor 98 rests on the written argument alone.
-
+   * - DR-24
+     - Each unit was spread evenly over its channel in x only, so the global placer's clumps in y stayed: 87% of the strip in front of SRAM (3,0)'s upper pins was filled and 2% of its lower one, and the detailed router's markers gathered there (611 left after 13 iterations).
+     - high
+     - Each channel is cut into upright stripes, and each stripe's cells are spread over the core height in the placer's order (``PLACE_STRIPE_UM``).
+     - Run ``place_stripes``: every pin strip between 26% and 48%, detailed route clean in seven iterations; runs ``signoff_sixth`` and ``signoff_seventh``.
+   * - DR-25
+     - The post-route change routed every net again from a new global route, which moved the clock trees' wires and shifted hold slack at the clock crossings and on ``scan_en`` by 20 to 30 ps after the repair (run ``signoff_sixth``: hold -2.9 ps at FF).
+     - high
+     - The change keeps the guides of every untouched net, gives the nets that it creates a box guide, and routes from them; the route stops when a signal net has no wires (``flow/checks/routed_nets.tcl``).
+     - Run ``eco_keep_guides`` (hold within 1.5 ps of the first route, first percentile) and the release run ``signoff_seventh``; ``make check-routed-nets``, seen to fail on ``eco_keep_guides``'s database with 42 open nets.

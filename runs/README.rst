@@ -34,6 +34,9 @@ uncertainty. A dash means that the stage was not reached.
    signoff_fifth    e78cf45  global route  +116.1  0.0      -12.4    0         -       -
    eco_in_place     ac8c80d  post-route    -       -        -        -         -       -
    place_stripes    fde2337  detail route  +23.2   0.0      +9.5     0         0       -
+   signoff_sixth    fde2337  signoff       +25.1   -        +13.9    0         0       10,084 + 11,798
+   eco_keep_guides  4a626d5  post-route    -       -        -        -         0       -
+   signoff_seventh  d961ade  signoff       +29.3   -        +18.0    0         0       10,086 + 11,798
    ===============  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
@@ -69,3 +72,9 @@ Run ``eco_in_place`` ran the post-route change's sessions on the flow's
 ``place_stripes`` gives its global-route sessions (setup at SS after the
 hold sessions, hold at FF in ``func``, global-route parasitics) and the
 detailed router's count at the end of its route.
+
+Runs ``signoff_sixth`` and ``signoff_seventh`` read hold -2.9 and +4.8 ps at
+FF (their records); the hold column gives SS. Run ``signoff_seventh`` began
+at commit 4a626d5 and was resumed at d961ade from the post-route change (its
+record). Run ``eco_keep_guides`` is a scratch route on the layout of run
+``place_stripes``; its DRC column is the detailed router's count.

@@ -13,12 +13,12 @@ The block `helvite_dpd` is one flat level in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with on-block divide-by-2 and divide-by-4 clocks, a 5:1 strip outline
 and full scan.
 
-![Routed layout after the post-route change](runs/route_eco.png)
+![Routed layout of run signoff_seventh](runs/signoff_seventh.png)
 
-The picture is the GDS of run `eco_first` (M2 blue, M3 red, M4 green, M5
-orange; the SRAMs have no layout in the kit's views and show blank; engine at
-the west end, AHB slave at the east end). The placement by unit is in
-`runs/place_copies.png`.
+The picture is the GDS of run `signoff_seventh` (commit d961ade; M2 blue, M3
+red, M4 green, M5 orange; the SRAMs have no layout in the kit's views and show
+blank; engine at the west end, AHB slave at the east end). The placement by
+unit of an earlier flow is in `runs/place_copies.png`.
 
 ## Documents
 
@@ -57,83 +57,78 @@ abstract LEF, Liberty models, SPEF and self-contained SDCs under
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`,
 `place`, `report`, `early`, `flowcheck`, `scan-sim` (shift simulation through
 every chain), `targets-check` (utilization, aspect, SLVT share, insertion
-delay and skew, four-state power-up simulation), `cts`, `global_route`,
+delay and skew, four-state power-up simulation, every signal net routed), `cts`, `global_route`,
 `hold` (fast-corner hold after the tree), `detail_route`, `eco` (the
-post-route change: slew at SS, hold at FF and TT, one corner a session, then
-a new route), `final`, `layout-picture` and `signoff` (the whole `signoff
-run` and the targets; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and `make cases`, which regenerates `tests/cases/` from the model
+post-route change: slew at SS, hold at FF, TT and SS, one corner and mode a
+session, then a detailed route from the kept guides), `final`, `layout-picture` and `signoff` (the whole `signoff
+run` and the project's own checks, `make targets-check`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and `make cases`, which regenerates `tests/cases/` from the model
 (`model/gen_cases.py`). Every stage saves a
 database under `build/flow/results/` and reruns only when the content of
 its inputs changes.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The last
-whole sign-off run is still run `signoff_third` (layout of commit 21e16c0):
+Sign-off passes. Run `signoff_seventh` (`runs/signoff_seventh.rst`), a
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 4a626d5,
+resumed at commit d961ade from the post-route change in the same build folder
+(every earlier stage had the same inputs in both commits), gave:
 
-    SIGNOFF FAIL helvite_dpd (not signed off): 25 passed; failed: slack, clocks,
-    electrical
+    SIGNOFF PASS helvite_dpd: 27 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
 
-Its failing items stand in `signoff/pending` with their figures, and its
-figures are in the target table below. Run `signoff_fourth` of the current
-flow (commit c4af1c6, `runs/signoff_fourth.rst`) reached detailed routing in
-a clean checkout and was stopped there with 26,686 router violations after
-five iterations: slices 2 and 3 were still packed against their channels'
-west edges. Commit e78cf45 keeps the placer's order when it spreads each unit
-over its channel (`runs/place_density.rst`). Its run, `signoff_fifth`
-(`runs/signoff_fifth.rst`), in a clean checkout, reached detailed routing
-with 0 global-route overflows, 706,619 um of wire, setup +116.1 ps at SS and
-3,167 hold buffers on global-route parasitics (hold -12.4 ps at FF left for
-the post-route change). Its detailed router converges (22,282 violations
-after the first iteration, 495 after the fifteenth, most of them in one spot
-beside the pins of SRAM (0,3)) but had not finished when this was written, so the run has no
-post-route change, final layout or sign-off verdict yet.
-
-Closed since `signoff_third`, each with its run:
-
-- The outline is frozen in the settings (die 453.87 x 94.23 um); the
-  floorplan reports 51.7% and stops when the cells no longer fit.
-- Every unit is kept in its own channel and the floorplan check refuses a
-  stray cell (negative run in CI). Placing at density 0.52 in place of 0.60
-  and spreading each unit over its channel in the placer's order took a
-  two-iteration global route from 8,383 overflows (run `grt_fenced`'s
-  placement) to 119 at a larger reserve (0.25 in place of 0.10), and the wire
-  from 963,270 to 626,592 um (run `place_density`). Whether the detailed
-  router now converges is what run `signoff_fifth` shows.
-- Timing on global-route parasitics in run `signoff_fifth`: setup +116.1 ps
-  at SS after hold repair, against -130.9 ps before repair in
-  `signoff_fourth`.
-- The clock trees are built by hand (`flow/scripts/cts.tcl`), with the
-  divided roots balanced toward `clk_dsp`. On the tree stage's database
-  (placement parasitics) the project's own check passes at SS, TT and FF:
-  `clk_dsp` 337.1 ps insertion, `clk_dac` 406.3 ps, skew 9 to 50 ps per
-  domain, `clk_dsp`/`clk_dac` 79.7 ps at SS (run `cts_balance`). The routed
-  figures are not yet measured.
-- Hold is repaired after global route on its parasitics, one corner and mode a
-  session: 3,167 hold buffers in run `signoff_fifth` (13,020 in
-  `signoff_third`).
-- `scan_en` takes the 3 ns tester budget against both tester clocks; the
-  shift-mode crossing bound now starts at the registers, and sign-off's
-  exceptions, constrained and sdc checks pass on it (early run in CI).
-- `STATUS` read READY 1 in the first `hclk` cycle after a short `rst_n`
-  (bench case `reset_first`); the slave now registers READY with the `hclk`
-  side of `rst_n`, and the case is in the sign-off run list.
-- Synthesis stops on a reset behind an inferred clock gate (negative run in
-  CI), and the specification lists the gated registers.
+Setup and hold are met in both modes at SS, TT and FF (worst setup +29.3 ps at
+SS, worst hold +4.8 ps at FF), slew, capacitance and clock-pin slew are inside
+their limits, routing, DRC and LVS are clean, and `signoff/pending` is empty.
+The figures in the tables below are from that run unless a row says otherwise.
 
 Open:
 
-- Sign-off of the current flow: no run of it has reached a routed layout, so
-  slack, hold, slew and the clock figures on the routed layout are not yet
-  judged.
-- The post-route change routes the whole design again when it changes a
-  cell; routing only the touched nets crashed the detailed router (run
-  `eco_incremental`).
+- The project's own clock check misses one figure: `clk_dsp`/`clk_dac` skew
+  85.7 ps at SS against 80 (73.2 at TT, 67.4 at FF), so `make signoff` ends
+  with an error after the sign-off run. The pair is `u_clkgen._339_`, the
+  `clk_dsp` flop that launches the enable of the forwarded DAC clock gate
+  (323.6 ps), and that gate (236.0 ps), which sits on a `clk_dac` branch at the
+  `dac_clk` port. Every other pair of the 2,158 paths is inside the limit.
+  Best figure 80.9 ps (a scratch run of the flow of fde2337), 82.4 ps in run
+  `signoff_sixth`. What was tried: root paths balanced toward the `clk_dsp`
+  target (`runs/cts_balance.rst`, 79.7 ps at the tree stage on placement
+  parasitics); delaying the gate, which the DAC port's hold (+12.1 ps at FF
+  on `dac_data`) does not leave room for; clocking the enable flop earlier,
+  which would take it 90 ps from the other `clk_dsp` flops and break the
+  domain's own skew. Not closed.
 - Three mutant survivors stay listed; two are proved unobservable at the ports
   by formal runs (`tb/formal`), the third (record read enable) by a written
   argument only (`doc/test_plan.rst`).
 - The hand-off views (`make handoff`, `doc/integration.rst`) have been built
-  and read back only from the database of run `eco_first`.
+  and read back only from the database of run `eco_first`, not from run
+  `signoff_seventh`'s.
+- The post-route change does not repair setup: `repair_timing -setup` on a
+  routed database stopped the tool in every sequence tried
+  (`runs/eco_in_place.rst`); the change reports setup at SS, and sign-off
+  judges it.
+
+Closed in this flow, each with its run:
+
+- Routability: each unit is spread over its channel in the placer's order in x
+  and, in upright stripes, over the core height (`runs/place_stripes.rst`):
+  the detailed route ends clean in seven iterations (611 violations left after
+  thirteen without the stripes).
+- The clock trees are built by hand (`flow/scripts/cts.tcl`): on the final
+  SPEF, insertion delay 339.1 ps `clk_dsp` and 398.0 ps `clk_dac` at SS,
+  skew 5 to 50 ps per domain; a clock gate with flops spread over more than
+  40 um gets two leaves (clock-pin slew 65.4 ps on 9 pins in run
+  `signoff_sixth`, 49.3 ps worst now).
+- Hold is repaired after global route on its parasitics, one corner and mode a
+  session (3,215 hold buffers), and after routing on the extracted SPEF read
+  back; the change then routes from the kept guides, so the clock wires stay
+  put (`runs/eco_keep_guides.rst`; a new global route had moved hold by 20 to
+  30 ps at the crossings, run `signoff_sixth`).
+- `scan_en` takes the 3 ns tester budget against both tester clocks, hold
+  included, on a planned tree; shift setup +613.2 ps and hold +6.2 ps at FF.
+- The outline is frozen in the settings (die 453.87 x 94.23 um), every unit is
+  kept in its own channel (negative run in CI), `STATUS` reads READY correctly
+  after a short reset (bench case `reset_first`), and synthesis stops on a reset
+  behind an inferred clock gate (negative run in CI).
 
 ## RTL freeze
 
@@ -149,24 +144,27 @@ failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup +68.9 ps at SS, +324.2 TT, +455.2 FF (func); shift setup -238.6 ps at SS on `scan_en` | signoff_third |
-| hold | 0 at every corner, both modes | +1.4 ps SS; -14.7 ps TT; -35.7 ps FF (937 endpoints) | signoff_third |
-| throughput | 8 samples per arm per cycle | 8.00 | signoff_third (bench) |
-| loop latency | at most 18 ns | 10.0 ns | signoff_third (bench) |
-| size | about 50,000 cells | 56,870 logic cells, 61,177 with buffers (D = 3) | signoff_third |
-| outline | 5:1 | core 449.55 x 89.91 um (5.000:1) | signoff_third |
-| utilization | 52% | 53.0% at placement, 57.2% final | place_copies, signoff_third |
-| SLVT share | at most 35% | 16.87% | signoff_third (targets-check) |
-| uncertainty, derates, port budgets | limits file | in the SDC; sdc and constrained pass | signoff_third |
-| skew | 80 ps per domain and between related clocks | 28 to 111 ps per domain; 128 ps `clk_dsp`/`clk_fr`, 278 ps `clk_dsp`/`clk_dac` at SS | signoff_third (targets-check) |
-| insertion delay | 350 ps, 420 ps through a divider | 595 ps `clk_dsp`, 639 to 759 ps divided, at SS | signoff_third (targets-check) |
-| clock-pin slew | 60 ps at TT | 74.1 ps on 2 pins | signoff_third |
-| signal slew | 0.32 ns | 9 pins over at SS, worst 0.446 ns | signoff_third |
-| static IR | 2% per rail | 1.15% | signoff_third |
-| signal layers | M2 to M7 | no signal wire above M7 | signoff_third (routing) |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | signoff_third |
-| power | workload | 89.5 mW (SRAMs 68.7 mW, clock 10.1 mW) | signoff_third |
-| coverage | 90% lines and branches | 97.8% and 97.4% | signoff_third |
+| clock | 1.0 GHz at SS | setup +29.3 ps at SS, +322.0 TT, +473.7 FF (func); shift +613.2 ps at SS | signoff_seventh |
+| hold | 0 at every corner, both modes | func +18.0 SS, +11.2 TT, +4.8 FF; shift +20.9, +12.5, +6.2 ps | signoff_seventh |
+| throughput | 8 samples per arm per cycle | 8.00 | signoff_seventh (bench) |
+| loop latency | at most 18 ns | 10.0 ns | signoff_seventh (bench) |
+| size | about 50,000 cells | 56,871 logic cells, 61,179 mapped with buffers (D = 3), 68,933 placed | signoff_seventh |
+| outline | 5:1 | core 449.55 x 89.91 um (5.000:1), die 453.87 x 94.23 um | signoff_seventh |
+| utilization | 52% | 51.7% at the floorplan, 54.6% final (within 52 +- 3) | signoff_seventh (targets-check) |
+| SLVT share | at most 35% | 18.39% | signoff_seventh (targets-check) |
+| uncertainty, derates, port budgets | limits file | in the SDC; sdc, constrained and exceptions pass | signoff_seventh |
+| skew | 80 ps per domain and between related clocks | 5 to 50 ps per domain; `clk_dsp`/`clk_dac` 85.7 ps at SS (miss), 73.2 TT, 67.4 FF; `clk_dsp`/`clk_fr` 27.2 ps | signoff_seventh (targets-check) |
+| insertion delay | 350 ps, 420 ps through a divider | 339.1 ps `clk_dsp`, 398.0 `clk_dac`, 366.1 `clk_dac_gated`, 319.6 `clk_fr` at SS | signoff_seventh (targets-check) |
+| clock-pin slew | 60 ps at TT | 49.3 ps | signoff_seventh |
+| signal slew | 0.32 ns | 0.285 ns worst at SS, no pin over | signoff_seventh |
+| static IR | 2% per rail | 0.87% | signoff_seventh |
+| signal layers | M2 to M7 | no signal wire above M7 | signoff_seventh (routing) |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | signoff_seventh |
+| power | workload | 87.2 mW (SRAMs 68.7 mW, clock 7.8 mW) | signoff_seventh |
+| coverage | 90% lines and branches | 97.8% and 97.4% | signoff_seventh |
 
 The cross-clock skew report for chip integration is
-`runs/clock_skew_eco_first.rpt` (written by `make check-clock-skew`).
+`runs/clock_skew_signoff_seventh.rpt` (written by `make check-clock-skew` on
+the final SPEF), and the worst path of each clock group at SS and FF is in
+`runs/signoff_seventh_paths.txt` (written by `flow/scripts/path_excerpts.py`
+from sign-off's timing reports).
