@@ -167,6 +167,16 @@ proc make_buffer {cell net terms x y name} {
   return [list [$buffer findITerm A] [expr {round($x)}] [expr {round($y)}]]
 }
 
+# The driving cell of a net
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
 # Buffer each group at its middle
 proc buffer_groups {cell net groups prefix} {
   set inputs {}
@@ -317,6 +327,7 @@ foreach root {clk_dsp_root clk_dac_root clk_dac_gated clk_fr_root hclk} {
   }
   puts "$root: [dict size [dict get $channel_roots $root]] channel roots, trunk of $stages stages"
 }
+
 puts "$spread_gates clock gates with flops over more than $::env(CTS_GATE_SPAN_UM) um given two leaves"
 detailed_placement
 
@@ -385,6 +396,71 @@ dict for {root units} $channel_roots {
 detailed_placement
 puts "$clock_buffers clock buffers in the trees"
 
+# Hang the flop that launches the forwarded clock gates' enable on the net of its
+# clock path whose arrival lies best between the gates and the clk_dsp target.
+# The gates are leaves at their ports, early by design; on its own leaf, behind
+# the generator channel's delay buffers, the flop was clocked 85.7 ps after the
+# dac_clk gate at SS, over the 80 ps limit between clk_dsp and clk_dac (run
+# signoff_seventh: flop 321.8 ps, gate 236.0 ps, clk_dsp flops 299.8 to 339.1 ps).
+# Each net from its leaf up to the root is scored by the larger of its distance
+# to the farthest gate and to the clk_dsp target, which bounds both the
+# cross-clock pair and the flop's place in the clk_dsp domain.
+proc enable_flop {gate_name} {
+  set gate [[ord::get_db_block] findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "no instance $gate_name"
+  }
+  set net [[$gate findITerm ENA] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      error "the enable of $gate_name has no driver"
+    }
+    if {[[$driver getMaster] isSequential]} {
+      return $driver
+    }
+    if {![regexp {^(INV|BUF|HB)} [[$driver getMaster] getName]]} {
+      error "the enable of $gate_name comes from [$driver getName], not a register through inverters"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no register within four cells ahead of the enable of $gate_name"
+}
+estimate_parasitics -placement
+set enable [enable_flop u_clkgen.u_dac_clk_gate.u_cell]
+set gate_arrivals {}
+foreach gate {u_clkgen.u_dac_clk_gate.u_cell u_clkgen.u_fr_clk_gate.u_cell u_clkgen.u_mon_clk_gate.u_cell} {
+  if {[enable_flop $gate] ne $enable} {
+    error "$gate has an enable flop other than [$enable getName]"
+  }
+  lappend gate_arrivals [get_property [get_pins $gate/CLK] arrival_max_rise]
+}
+set clock_term [$enable findITerm CLK]
+set net [$clock_term getNet]
+set best ""
+set best_score inf
+while {$net ne "NULL"} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+  set score [expr {max($dsp_target - $arrival, [tcl::mathfunc::max {*}[lmap gate $gate_arrivals {expr {abs($arrival - $gate)}}]])}]
+  puts [format "enable flop candidate %s: %.1f ps, score %.1f ps" [$net getName] $arrival $score]
+  if {$score < $best_score} {
+    set best $net
+    set best_score $score
+  }
+  set net [[$driver findITerm A] getNet]
+}
+if {$best eq ""} {
+  error "no clock buffer ahead of the enable flop [$enable getName]"
+}
+puts [format "enable flop %s moved from %s to %s (gates at %s ps, clk_dsp target %.1f ps)" [$enable getName] \
+  [[$clock_term getNet] getName] [$best getName] [join [lmap gate $gate_arrivals {format %.1f $gate}] {, }] $dsp_target]
+$clock_term disconnect
+$clock_term connect $best
+
 # The register nets of a tree: nets below the root, through buffers, that clock flops
 proc register_nets {root} {
   set found {}
@@ -412,16 +488,6 @@ proc register_nets {root} {
     }
   }
   return $found
-}
-
-# The driving cell of a net
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return NULL
 }
 
 # Hang each SRAM clock pin, through a buffer of its own, on the net one level above

@@ -34,14 +34,18 @@ foreach buffer {u_dsp_buf u_dac_buf u_fr_buf} {
 }
 resize u_clkgen.u_dac_gate.u_cell ICGx4_ASAP7_75t_R
 
-# Each divider's flop and inverter go beside its root mux, west of it
+# Each divider's flop and inverter go beside its root mux, west of it. The
+# flop is SLVT: its clock-to-output puts every divided root after clk_dsp's
+# (72 ps at SS in run signoff_seventh, 62 of it the LVT flop), and the
+# engine's clk_dac flops then came up to 78 ps after the slices' clk_dsp flops
+# that they feed.
 foreach mux {u_dac_mux u_fr_mux} {
   set mux_inst [$block findInst u_clkgen.$mux.u_cell]
   set inverter [driver_of [$mux_inst findITerm A1]]
   set flop [driver_of [$inverter findITerm A]]
   puts "divider of $mux: [$flop getName] through [$inverter getName]"
   resize [$inverter getName] INVx8_ASAP7_75t_SL
-  resize [$flop getName] SDFHx4_ASAP7_75t_L
+  resize [$flop getName] SDFHx4_ASAP7_75t_SL
   lassign [$mux_inst getLocation] mux_x mux_y
   $flop setLocation [expr {$mux_x - 3 * $step - [[$flop getMaster] getWidth]}] $mux_y
   $flop setPlacementStatus PLACED
