@@ -37,13 +37,18 @@ export FLOW_CHECKS_DIR := $(abspath $(FLOW_DIR)/checks)
 # Settings that each stage depends on
 SYNTH_VARS     := DESIGN_NAME CORR_DEPTH VT_LIST CLOCK_PERIOD_PS DFF_LIB DONT_USE_CELLS CLOCK_GATE_CELL \
                   CLOCK_GATE_MIN ABC_SCRIPT ADDER_MAP_FILE EXTRA_MAP_FILE LATCH_MAP_FILE TIEHI_CELL TIELO_CELL \
-                  MIN_BUF_CELL KEEP_UNITS
+                  MIN_BUF_CELL KEEP_UNITS SYNTH_YOSYS_THREADS
 FLOORPLAN_VARS := DIE_AREA CORE_AREA CORE_UTILIZATION ASPECT_RATIO UTIL_TOLERANCE MACRO_HALO_X MACRO_HALO_Y CENTRAL_WIDTH_MIN \
                   REGION_WIDTH_MIN PIN_HOR_LAYER PIN_VER_LAYER TAP_CELL TAP_DISTANCE
 PDN_VARS       := PDN_STRAP_PITCH PDN_M7_PITCH PDN_M8_PITCH
 PLACE_VARS     := THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_STRIPE_UM REPAIR_TIMING_PLACE SETUP_SLACK_MARGIN
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+# Yosys's abc pass runs ABC on a pool of threads and builds the netlist in the
+# order the runs end, so two syntheses of the same inputs gave different
+# netlists (the same cell counts, 37,586 lines apart), and so different
+# layouts. One thread makes synthesis repeat exactly.
+SYNTH_YOSYS_THREADS := 1
 YOSYS    := yosys -q
 
 # Content stamp: rewritten only when the hash of its inputs changes, so
@@ -78,7 +83,7 @@ $(OBJECTS)/report.stamp: $(RESULTS)/3_2_place.odb FORCE
 $(RESULTS)/1_synth.v: $(OBJECTS)/synth.stamp
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	@echo "synth: $(DESIGN_NAME), $(words $(VERILOG_FILES)) files"
-	$(YOSYS) -l $(LOGS)/1_synth.log -c $(SCRIPTS)/synth.tcl
+	YOSYS_MAX_THREADS=$(SYNTH_YOSYS_THREADS) $(YOSYS) -l $(LOGS)/1_synth.log -c $(SCRIPTS)/synth.tcl
 
 $(RESULTS)/2_1_floorplan.odb: $(OBJECTS)/floorplan.stamp
 	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log $(SCRIPTS)/floorplan.tcl

@@ -76,6 +76,11 @@ abc -script $::env(ABC_SCRIPT) {*}$lib_args {*}$dont_use -constr $constr -D $::e
 splitnets
 opt_clean -purge
 
+# Put wires and cells in name order. abc and splitnets leave them in an order
+# that changed from one run of the same inputs to the next, and the names that
+# rename gives below, and so the layout, followed that order.
+sort
+
 # Tie constants and buffer feedthroughs
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
 insbuf -buf {*}$::env(MIN_BUF_CELL)
@@ -86,6 +91,7 @@ tee -o $reports/synth_cells_by_unit.rpt stat {*}$lib_args
 
 # Name every cell after its unit, so that the layout can find the units
 yosys rename -wire -suffix _reg t:DFF* t:SDF*
+sort
 yosys rename -enumerate
 
 # Flatten for layout
