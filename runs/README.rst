@@ -37,6 +37,8 @@ uncertainty. A dash means that the stage was not reached.
    signoff_sixth    fde2337  signoff       +25.1   -        +13.9    0         0       10,084 + 11,798
    eco_keep_guides  4a626d5  post-route    -       -        -        -         0       -
    signoff_seventh  d961ade  signoff       +29.3   -        +18.0    0         0       10,086 + 11,798
+   cts_cross_pairs  ac489c4  clock tree    +3.5    0.0      -        -         -       -
+   signoff_eighth   ac489c4  signoff       +23.8   -        +20.6    0         0       10,088 + 11,798
    ===============  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
@@ -78,3 +80,8 @@ FF (their records); the hold column gives SS. Run ``signoff_seventh`` began
 at commit 4a626d5 and was resumed at d961ade from the post-route change (its
 record). Run ``eco_keep_guides`` is a scratch route on the layout of run
 ``place_stripes``; its DRC column is the detailed router's count.
+
+Run ``cts_cross_pairs`` gives the tree stage of its trial ``d`` (setup at SS
+before the stage's repair, which found nothing under its margin; placement
+parasitics). Run ``signoff_eighth`` read hold +4.9 ps at FF (its record); the
+hold column gives SS. Every own check passed in it (its record).
