@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Each finding below names
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Findings DR-1 to
 DR-11 come from the first round, DR-12 to DR-14 from a second reading of the
-plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 and DR-25 from the detailed routes and post-route changes of the current flow. Test names are runs of the top-level testbench (``+test=NAME``).
+plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 to DR-27 from the detailed routes, post-route changes and whole runs of the current flow. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -61,7 +61,7 @@ plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 a
      - Divider flop and bypass gate put the divided roots 146 ps behind ``clk_dsp``, against 80 ps of skew.
      - medium
      - Every root has the same two cells (mux and gate cell), LVT or SLVT clock cells, and a per-tree budget.
-     - The project's skew and insertion-delay check (``make targets-check``) at SS, TT and FF. The trees still miss it: ``clk_dac`` 759 ps and ``clk_dsp``/``clk_dac`` 278 ps at SS (run ``signoff_third``); sizing the root path halves the cross skew at the tree (run ``cts_sized``), not yet in the flow.
+     - The project's skew and insertion-delay check (``make targets-check``) at SS, TT and FF. Run ``signoff_third`` missed it (``clk_dac`` 759 ps, ``clk_dsp``/``clk_dac`` 278 ps at SS); the sized root path (run ``cts_sized``), the hand-built trees (DR-15) and the SLVT divider flops (DR-26) close it in run ``signoff_ninth``.
    * - DR-10
      - Rows under upright SRAMs vanish when the 5:1 outline is under 87 um tall.
      - medium
@@ -91,7 +91,7 @@ plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 a
      - The stock tree builder gives each inferred clock gate a tree of its own below a separate tree for the gates, with 8 buffer levels to the flops: 595 ps of ``clk_dsp`` insertion and 278 ps of ``clk_dsp``/``clk_dac`` skew at SS.
      - high
      - Trees built by hand: sized and isolated root paths, per channel leaves, branches and a channel root, gates among the leaves, a trunk of equal stage count, measured balancing, SRAM clock pins on their own buffers one level above the leaves.
-     - The project's own insertion-delay and skew check on the final SPEF at SS, TT and FF (``make check-clock-skew``); runs ``cts_tree`` and ``signoff_seventh``. On the routed layout every insertion delay and per-domain skew passes; ``clk_dsp``/``clk_dac`` misses at SS only, between the enable flop of the forwarded DAC clock gate and that gate (README, *Status*).
+     - The project's own insertion-delay and skew check on the final SPEF at SS, TT and FF (``make check-clock-skew``); runs ``cts_tree``, ``signoff_seventh`` and ``signoff_ninth``. In run ``signoff_ninth`` every insertion delay, per-domain skew and cross-clock skew passes at SS, TT and FF; run ``signoff_seventh`` missed ``clk_dsp``/``clk_dac`` at SS (DR-26).
    * - DR-16
      - Synthesis infers a clock gate for every enable register of four bits or more, which the specification did not state, and a gated register would miss a synchronous reset while its gate is closed.
      - medium
@@ -142,3 +142,13 @@ plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 a
      - high
      - The change keeps the guides of every untouched net, gives the nets that it creates a box guide, and routes from them; the route stops when a signal net has no wires (``flow/checks/routed_nets.tcl``).
      - Run ``eco_keep_guides`` (hold within 1.5 ps of the first route, first percentile) and the release run ``signoff_seventh``; ``make check-routed-nets``, seen to fail on ``eco_keep_guides``'s database with 42 open nets.
+   * - DR-26
+     - The flop that launches the enable of the three forwarded clock gates sat on a leaf behind the generator channel's delay buffers, 85.7 ps after the ``dac_clk`` gate, which is a leaf at its port; and the divider flop's clock-to-output put every divided root 72 ps after ``clk_dsp``'s, so the engine's ``clk_dac`` flops came up to 78 ps after the slices' ``clk_dsp`` flops that they feed (run ``signoff_seventh``).
+     - high
+     - The divider flops are SLVT (14 ps off every divided root), and the tree stage hangs the enable flop on the net of its clock path that lies best between the forwarded gates and the ``clk_dsp`` target.
+     - Run ``cts_cross_pairs`` (four trials at the tree stage) and whole runs ``signoff_eighth`` and ``signoff_ninth``: ``clk_dsp``/``clk_dac`` 66.1 ps at SS in ``signoff_eighth`` (limit 80), every own check passed; ``make check-clock-skew``.
+   * - DR-27
+     - Synthesis did not repeat: two runs of the same inputs wrote netlists with the same cells and other net numbers, so two clean checkouts of one commit gave different layouts (setup +23.8 and +38.5 ps at SS, run ``signoff_eighth`` and its companion).
+     - medium
+     - ABC runs on one thread in synthesis, and the design is sorted by name after ABC and before renaming.
+     - Two syntheses in two checkouts wrote byte-identical netlists, and the floorplan and placement that followed were byte-identical too (run ``signoff_ninth``'s record).

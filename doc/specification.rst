@@ -374,7 +374,8 @@ gate whose enable is adaptation enable, forced on while the domain is in reset,
 with ``scan_en`` as test enable. For the free-running roots it is a clock
 buffer of matching delay. The ``clk_dsp`` root has the same mux, with
 ``clk_dsp`` on both inputs. The roots then differ only by the divider flop's
-clock-to-output, about 60 ps in LVT at SS.
+clock-to-output, about 60 ps in LVT at SS; the layout uses SLVT divider flops,
+which take about 14 ps off every divided root (run ``cts_cross_pairs``).
 
 .. table:: Roots
 
@@ -398,7 +399,11 @@ their cycle after a stop. The power-up reset leaves no state in which the
 Each forwarded clock leaves from a leaf of its tree placed at its port, through
 a clock gate that is closed while ``rst_n`` is in effect. ``dac_clk`` comes from
 ``clk_dac`` at the central column, ``fr_clk`` from ``clk_fr`` under the framer
-pins, and ``mon_clk`` from ``clk_fr`` at the west end.
+pins, and ``mon_clk`` from ``clk_fr`` at the west end. One ``clk_dsp`` flop
+launches the enable of all three gates. Since the gates are clocked early, at
+their ports, that flop is clocked higher in the ``clk_dsp`` tree than the
+other flops, between the gates and the domain's latest flops, so that it stays
+within 80 ps of each gate and of its own domain.
 
 Crossings between related clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -39,6 +39,7 @@ uncertainty. A dash means that the stage was not reached.
    signoff_seventh  d961ade  signoff       +29.3   -        +18.0    0         0       10,086 + 11,798
    cts_cross_pairs  ac489c4  clock tree    +3.5    0.0      -        -         -       -
    signoff_eighth   ac489c4  signoff       +23.8   -        +20.6    0         0       10,088 + 11,798
+   signoff_ninth    9e80214  signoff       +65.2   -        +12.1    0         0       10,102 + 11,798
    ===============  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
@@ -85,3 +86,7 @@ Run ``cts_cross_pairs`` gives the tree stage of its trial ``d`` (setup at SS
 before the stage's repair, which found nothing under its margin; placement
 parasitics). Run ``signoff_eighth`` read hold +4.9 ps at FF (its record); the
 hold column gives SS. Every own check passed in it (its record).
+
+Run ``signoff_ninth`` read hold +3.2 ps at FF (its record); the hold column
+gives SS. Every own check passed in it, and a second checkout of the same
+commit wrote byte-identical results from synthesis to placement (its record).
