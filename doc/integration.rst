@@ -15,8 +15,9 @@ ports, budgets and registers in the Helvite-DPD interface.
 This guide tells you how to place, connect and time the block in a chip. Every
 figure in its tables is written by ``make handoff`` and copied here by
 ``make handoff-doc``. The figures shown come from the final database of run
-``eco_first``, extracted with the final stage's commands, and from sign-off
-run ``signoff_third``, which judged that same database. Each table names its source again.
+``signoff_ninth``, extracted with the final stage's commands, and from the
+sign-off run of the same run, which judged that same database and gave
+SIGNOFF PASS. Each table names its source again.
 
 Hand-off views
 --------------
@@ -58,8 +59,9 @@ so make first brings the layout up to date, and the power and IR figures are
 refused unless the sign-off run in ``HANDOFF_SIGNOFF`` judged the same
 database. Set ``HANDOFF_RUN`` and ``HANDOFF_SIGNOFF_RUN`` to the names of the
 runs that you hand off, because the figures quote them. There are 26
-OpenROAD sessions of one to three minutes each; on run ``eco_first``,
-``make handoff -j2 HANDOFF_THREADS=2`` ran them in 17 minutes.
+OpenROAD sessions; on run ``signoff_ninth``,
+``make handoff -j4 HANDOFF_THREADS=2`` ran them in under 4 minutes, beside a
+4-job sign-off run.
 
 Every view is read back by its consumer, and the target fails on any error
 or difference:
@@ -85,8 +87,8 @@ Ports
 
 .. figures: ports
 
-Pins of the final database of run eco_first (6_final.odb and 6_final.spef,
-sha256 c1fa7b2a5921). Offsets are in um from the west end (north and south
+Pins of the final database of run signoff_ninth (6_final.odb and 6_final.spef,
+sha256 8960885c6531). Offsets are in um from the west end (north and south
 sides) or from the south end (east and west sides) of the outline, to the
 middle of the pin.
 
@@ -186,8 +188,8 @@ gated copy of ``clk_dac``. In scan shift every root selects ``clk_dsp``.
 .. figures: clocks
 
 Latency from the clock port to the register and SRAM clock pins, early / mean /
-late, in ps, from the final database of run eco_first (6_final.odb and
-6_final.spef, sha256 c1fa7b2a5921), functional mode. The mean is the one the
+late, in ps, from the final database of run signoff_ninth (6_final.odb and
+6_final.spef, sha256 8960885c6531), functional mode. The mean is the one the
 port budgets count from.
 
 .. table:: Insertion delay by corner
@@ -195,11 +197,11 @@ port budgets count from.
    =================  ===============  ===============  ===============  ====
    clock              SS               TT               FF               pins
    =================  ===============  ===============  ===============  ====
-   ``clk_dsp``        60 / 440 / 571   43 / 320 / 441   34 / 255 / 373   9178
-   ``clk_dac``        540 / 619 / 715  380 / 441 / 525  293 / 346 / 423  1180
-   ``clk_dac_gated``  461 / 519 / 594  326 / 368 / 427  252 / 285 / 337  70
-   ``clk_fr``         487 / 544 / 588  343 / 376 / 407  262 / 286 / 309  78
-   ``hclk``           129 / 155 / 212  98 / 117 / 167   81 / 97 / 144    136
+   ``clk_dsp``        25 / 290 / 333   19 / 226 / 259   16 / 192 / 222   9178
+   ``clk_dac``        291 / 341 / 390  221 / 265 / 303  184 / 225 / 258  1180
+   ``clk_dac_gated``  285 / 323 / 369  214 / 243 / 279  176 / 201 / 231  70
+   ``clk_fr``         276 / 304 / 330  211 / 231 / 250  175 / 192 / 210  78
+   ``hclk``           113 / 141 / 179  84 / 105 / 133   69 / 87 / 110    136
    =================  ===============  ===============  ===============  ====
 
 .. end figures
@@ -211,20 +213,20 @@ trees, so their delay from ``clk_dsp`` includes the divider and the tree.
 
 Rising edge of each forwarded clock at its pin after the rising edge of
 ``clk_dsp`` at its pin, early to late with the constraints' derates, in ps,
-from the final database of run eco_first (6_final.odb and 6_final.spef, sha256
-c1fa7b2a5921).
+from the final database of run signoff_ninth (6_final.odb and 6_final.spef,
+sha256 8960885c6531).
 
 .. table:: Forwarded clocks
 
    ===========  =====  ==============  ==============  ==============
    clock        mode   SS              TT              FF
    ===========  =====  ==============  ==============  ==============
-   ``dac_clk``  func   636.4 to 733.3  455.0 to 524.7  356.4 to 411.0
-   ``dac_clk``  shift  458.1 to 525.2  332.1 to 380.8  264.1 to 302.5
-   ``fr_clk``   func   569.4 to 654.2  396.6 to 455.4  302.6 to 347.6
-   ``fr_clk``   shift  402.0 to 456.8  280.6 to 318.5  215.5 to 244.4
-   ``mon_clk``  func   567.1 to 655.2  395.4 to 455.8  299.8 to 345.5
-   ``mon_clk``  shift  399.7 to 457.8  279.4 to 318.9  212.8 to 242.4
+   ``dac_clk``  func   255.8 to 297.0  186.0 to 215.4  148.6 to 171.3
+   ``dac_clk``  shift  204.9 to 237.5  148.3 to 171.4  118.0 to 135.8
+   ``fr_clk``   func   332.2 to 385.2  247.0 to 285.7  201.0 to 231.5
+   ``fr_clk``   shift  279.6 to 323.8  208.4 to 240.7  169.8 to 195.4
+   ``mon_clk``  func   330.2 to 382.7  249.5 to 288.6  206.0 to 237.4
+   ``mon_clk``  shift  277.6 to 321.3  210.9 to 243.6  174.8 to 201.3
    ===========  =====  ==============  ==============  ==============
 
 .. end figures
@@ -287,16 +289,16 @@ the pins, after the forwarded clock edge that launches it at its pin. For
 ``dac_data``, how long before the next ``dac_clk`` edge each word is valid /
 how long after that edge it is held, at the pins. All in ps, with the block's
 uncertainty, from the budgets and the slack on the final database of run
-eco_first (6_final.odb and 6_final.spef, sha256 c1fa7b2a5921).
+signoff_ninth (6_final.odb and 6_final.spef, sha256 8960885c6531).
 
 .. table:: Source-synchronous windows at the pins
 
    ==========================  ===========  ============  ===========  ===========
    ports                       clock        SS            TT           FF
    ==========================  ===========  ============  ===========  ===========
-   ``fr_data``, ``fr_strobe``  ``fr_clk``   -121 to 3581  -87 to 3658  -64 to 3693
-   ``mon_data``                ``mon_clk``  -136 to 3649  -86 to 3724  -57 to 3766
-   ``dac_data``                ``dac_clk``  1363 / 328    1545 / 213   1646 / 142
+   ``fr_data``, ``fr_strobe``  ``fr_clk``   -131 to 3659  -81 to 3737  -51 to 3776
+   ``mon_data``                ``mon_clk``  -135 to 3657  -88 to 3730  -58 to 3768
+   ``dac_data``                ``dac_clk``  1434 / 185    1588 / 135   1679 / 107
    ==========================  ===========  ============  ===========  ===========
 
 .. end figures
@@ -331,7 +333,7 @@ if you don't), and load only that corner's libraries and the matching SPEF:
 
 Read this way, the netlist gives the same slack as the database with the
 project's constraints, and in functional mode the same worst slack at SS, TT
-and FF as sign-off run ``signoff_third``. In a flat top you will have to read
+and FF as sign-off run ``signoff_ninth`` (the *all paths* rows below). In a flat top you will have to read
 the SPEF with ``-path`` set to the block's instance, and carry over the
 generated clocks on the clock generator's mux outputs, the forwarded clocks,
 the case values on ``scan_mode`` and ``scan_en`` and the exceptions, with the
@@ -340,33 +342,33 @@ instance's name in front of every pin. That was not tried here.
 .. figures: slack
 
 Worst setup / hold slack in ps against the block's own constraints, from the
-final database of run eco_first (6_final.odb and 6_final.spef, sha256
-c1fa7b2a5921) (a dash: no such path in that mode).
+final database of run signoff_ninth (6_final.odb and 6_final.spef, sha256
+8960885c6531) (a dash: no such path in that mode).
 
 .. table:: Slack by port group
 
-   =========  =====  ==============  ===============  ===============
-   ports      mode   SS              TT               FF
-   =========  =====  ==============  ===============  ===============
-   framer     func   1980.8 / 120.8  2058.1 / 86.7    2093.0 / 64.3
-   framer     shift  6503.0 / 86.0   6581.9 / 75.5    6619.4 / 65.1
-   monitor    func   1649.2 / 136.5  1724.3 / 86.4    1765.6 / 57.4
-   monitor    shift  6563.2 / 94.7   6641.1 / 68.9    6683.6 / 54.8
-   dac        func   563.4 / 228.4   745.4 / 113.3    846.1 / 41.9
-   dac        shift  6254.3 / 421.0  6445.5 / 282.4   6550.1 / 198.0
-   ahb_in     func   1538.6 / 77.4   1785.5 / 47.0    1926.0 / 27.9
-   ahb_in     shift  6038.6 / 77.4   6285.5 / 47.0    6426.0 / 27.9
-   ahb_out    func   1537.3 / 150.7  1777.3 / 97.8    1911.1 / 68.2
-   ahb_out    shift  6037.3 / 150.7  6277.3 / 97.8    6411.1 / 68.2
-   scan_in    func   1675.9 / -      1788.2 / -       1849.0 / -
-   scan_in    shift  6479.1 / -2.7   6558.9 / -11.1   6605.5 / -23.4
-   scan_out   func   1650.3 / -      1753.5 / -       1811.3 / -
-   scan_out   shift  6511.9 / 111.5  6609.2 / 72.1    6662.1 / 46.8
-   scan_en    shift  -3514.9 / 54.5  -3005.8 / 33.4   -2747.4 / 22.1
-   rst_n      func   1938.3 / -      1958.6 / -       1966.8 / -
-   all paths  func   68.9 / 1.4      324.2 / -14.7    455.2 / -35.7
-   all paths  shift  -3514.9 / -2.7  -3005.8 / -14.7  -2747.4 / -35.1
-   =========  =====  ==============  ===============  ===============
+   =========  =====  ==============  =============  =============
+   ports      mode   SS              TT             FF
+   =========  =====  ==============  =============  =============
+   framer     func   2058.9 / 131.4  2136.5 / 80.7  2176.5 / 50.9
+   framer     shift  6606.1 / 81.6   6679.7 / 53.0  6715.5 / 37.0
+   monitor    func   1657.1 / 135.3  1730.4 / 88.1  1768.1 / 57.5
+   monitor    shift  6602.2 / 88.0   6676.1 / 57.5  6712.2 / 37.8
+   dac        func   634.4 / 85.5    788.5 / 35.3   879.2 / 6.9
+   dac        shift  6435.8 / 142.8  6581.5 / 90.0  6669.1 / 58.3
+   ahb_in     func   1609.6 / 46.9   1844.6 / 17.0  1963.6 / 6.0
+   ahb_in     shift  6109.6 / 46.9   6344.6 / 17.0  6463.6 / 6.0
+   ahb_out    func   1594.5 / 122.7  1788.2 / 95.9  1908.4 / 67.3
+   ahb_out    shift  6094.5 / 122.7  6288.2 / 95.9  6408.4 / 67.3
+   scan_in    func   1737.7 / -      1822.4 / -     1849.9 / -
+   scan_in    shift  6534.4 / 70.9   6637.2 / 29.5  6677.1 / 17.4
+   scan_out   func   1722.6 / -      1809.0 / -     1855.1 / -
+   scan_out   shift  6605.9 / 123.8  6682.3 / 84.7  6723.8 / 60.3
+   scan_en    shift  5887.5 / 98.9   6109.1 / 41.9  6236.6 / 20.8
+   rst_n      func   1949.5 / -      1965.0 / -     1973.7 / -
+   all paths  func   65.2 / 12.1     337.6 / 8.9    469.6 / 3.2
+   all paths  shift  629.7 / 12.1    1009.1 / 8.9   1230.2 / 4.0
+   =========  =====  ==============  =============  =============
 
 .. end figures
 
@@ -384,21 +386,21 @@ launching and the capturing pin. The block's budget is 80 ps.
 .. figures: skew
 
 The cross-clock skew report ``build/flow/reports/clock_skew.rpt`` (copied to
-``clock_skew.rpt`` in the hand-off) was written with placement parasitics. It
-does not use the final extraction, so its figures are estimates.
+``clock_skew.rpt`` in the hand-off) was written with parasitics
+build/flow/results/6_final.spef.
 
 ::
 
    corner pair                    paths  dsp_min  dsp_max  div_min  div_max   skew result
-   SS     clk_dsp/clk_dac          2158    490.0    523.5    673.4    784.6  278.2   FAIL
-   SS     clk_dsp/clk_dac_gated       2    512.5    512.5    463.4    463.4   49.1     ok
-   SS     clk_dsp/clk_fr            128    509.3    523.5    608.2    639.0  128.3   FAIL
-   TT     clk_dsp/clk_dac          2158    348.4    379.3    466.1    567.5  205.1   FAIL
-   TT     clk_dsp/clk_dac_gated       2    367.0    367.0    325.8    325.8   41.3     ok
-   TT     clk_dsp/clk_fr            128    363.7    379.3    420.8    441.8   76.5     ok
-   FF     clk_dsp/clk_dac          2158    269.1    299.7    353.3    451.1  168.7   FAIL
-   FF     clk_dsp/clk_dac_gated       2    286.3    286.3    250.4    250.4   35.8     ok
-   FF     clk_dsp/clk_fr            128    282.6    299.7    317.5    335.1   50.7     ok
+   SS     clk_dsp/clk_dac          2158    274.1    325.8    224.0    380.3   62.5     ok
+   SS     clk_dsp/clk_dac_gated       2     92.9     92.9    125.3    125.3   32.4     ok
+   SS     clk_dsp/clk_fr            128    274.1    330.2    302.7    329.8   32.7     ok
+   TT     clk_dsp/clk_dac          2158    208.8    256.7    165.7    296.9   52.0     ok
+   TT     clk_dsp/clk_dac_gated       2     66.3     66.3     90.4     90.4   24.1     ok
+   TT     clk_dsp/clk_fr            128    208.8    252.9    231.7    249.6   24.6     ok
+   FF     clk_dsp/clk_dac          2158    174.7    220.9    134.8    253.3   46.0     ok
+   FF     clk_dsp/clk_dac_gated       2     52.5     52.5     71.8     71.8   19.3     ok
+   FF     clk_dsp/clk_fr            128    174.7    212.6    191.8    210.3   21.9     ok
 
 .. end figures
 
@@ -439,16 +441,18 @@ clock (Helvite-DPD interface, section Port timing). Chain 15 holds the
 
 Every scan flop shifts through its inverting output, and every chain has an
 even length, so a chain returns its pattern uninverted after as many cycles
-as it has flops. The shift simulation (``make scan-sim``) returned the
-pattern from all 16 chains of the netlist of run ``eco_first``. It was not
-run again for this guide. Tie ``scan_en`` and ``scan_mode`` low in functional
+as it has flops. The shift simulation (``make scan-sim
+SCAN_ODB=build/flow/results/6_final.odb``) returned the pattern from all 16
+chains of the final netlist of run ``signoff_ninth``, hold and clock buffers
+included, in Verilator with the kit's cell models, without delays. Tie ``scan_en`` and ``scan_mode`` low in functional
 operation.
 
 .. figures: scan
 
 Chains traced from ``scan_in`` to ``scan_out`` in the final database of run
-eco_first (6_final.odb and 6_final.spef, sha256 c1fa7b2a5921): 10628 scan flops
-in 16 chains. The clock is that of the first and last flop in functional mode.
+signoff_ninth (6_final.odb and 6_final.spef, sha256 8960885c6531): 10628 scan
+flops in 16 chains. The clock is that of the first and last flop in functional
+mode.
 
 .. table:: Scan chains
 
@@ -459,11 +463,11 @@ in 16 chains. The clock is that of the first and last flop in functional mode.
    1      clk_dsp           764    ``scan_in[1]``, ``scan_out[1]``
    2      clk_dsp           764    ``scan_in[2]``, ``scan_out[2]``
    3      clk_dsp           764    ``scan_in[3]``, ``scan_out[3]``
-   4      clk_dsp           764    ``scan_in[4]``, ``scan_out[4]``
+   4      clk_fr            78     ``scan_in[4]``, ``scan_out[4]``
    5      clk_dsp           764    ``scan_in[5]``, ``scan_out[5]``
-   6      clk_dac           624    ``scan_in[6]``, ``scan_out[6]``
+   6      clk_dsp           764    ``scan_in[6]``, ``scan_out[6]``
    7      clk_dsp           764    ``scan_in[7]``, ``scan_out[7]``
-   8      clk_fr            78     ``scan_in[8]``, ``scan_out[8]``
+   8      clk_dac           624    ``scan_in[8]``, ``scan_out[8]``
    9      clk_dsp           764    ``scan_in[9]``, ``scan_out[9]``
    10     clk_dsp           764    ``scan_in[10]``, ``scan_out[10]``
    11     clk_dsp           764    ``scan_in[11]``, ``scan_out[11]``
@@ -486,8 +490,8 @@ was checked for drop with ideal sources on these straps.
 
 .. figures: power
 
-Power of sign-off run ``signoff_third`` on its workload (test=workload, mode
-func, corner TT), in mW, 89.52 mW in all. The domain of an instance is the
+Power of sign-off run ``signoff_ninth`` on its workload (test=workload, mode
+func, corner TT), in mW, 87.25 mW in all. The domain of an instance is the
 clock at its clock pins, and cells on no clock are the data path. SRAM figures
 are estimates: the Liberty of the kit's abstract SRAM models, plus the
 specification's power for each SRAM that sign-off adds.
@@ -497,14 +501,14 @@ specification's power for each SRAM that sign-off adds.
    =============================================  =====  ========  =========  =======  =====  =====
    domain                                         cells  internal  switching  leakage  added  total
    =============================================  =====  ========  =========  =======  =====  =====
-   clk_dac                                        1628   0.73      0.26       0.035    -      1.02
-   clk_dac_gated                                  86     0.01      0.01       0.001    -      0.02
-   clk_dsp                                        11157  13.15     3.89       0.162    -      17.20
-   clk_fr                                         100    0.07      0.03       0.001    -      0.10
-   hclk                                           163    0.06      0.02       0.001    -      0.08
-   several clocks (clock generator)               3      0.00      0.00       0.000    -      0.01
-   no clock (data path, repair and hold buffers)  66530  0.95      1.29       0.183    -      2.43
-   ``fakeram_256x128`` (estimate)                 8      21.52     0.03       1.031    40.0   62.58
+   clk_dac                                        1350   0.59      0.25       0.010    -      0.85
+   clk_dac_gated                                  80     0.00      0.00       0.001    -      0.01
+   clk_dsp                                        9983   11.49     3.64       0.058    -      15.19
+   clk_fr                                         100    0.06      0.02       0.001    -      0.08
+   hclk                                           156    0.05      0.02       0.001    -      0.07
+   several clocks (clock generator)               3      0.00      0.00       0.000    -      0.00
+   no clock (data path, repair and hold buffers)  57419  0.85      1.33       0.184    -      2.37
+   ``fakeram_256x128`` (estimate)                 8      21.52     0.04       1.031    40.0   62.59
    ``fakeregfile_128x64`` (estimate)              2      2.83      0.00       0.258    3.0    6.08
    =============================================  =====  ========  =========  =======  =====  =====
 
@@ -516,18 +520,18 @@ straps, so your grid may drop the rest up to the block's pins.
 
 .. figures: ir
 
-Static IR drop of sign-off run ``signoff_third`` at the power above. Sign-off's
+Static IR drop of sign-off run ``signoff_ninth`` at the power above. Sign-off's
 note: static, with ideal supplies: VDD over its 24 pin shapes on M8; VSS over
 its 27 pin shapes on M8.
 
 .. table:: Static IR drop against the 2% per rail
 
-   =======  =======  ========  =================  ====================================
+   =======  =======  ========  =================  ===========================
    rail     block %  block mV  left to the top %  worst cell
-   =======  =======  ========  =================  ====================================
-   ``VDD``  0.96     6.73      1.04               ``clkbuf_leaf_89_clk_dsp_root_regs``
-   ``VSS``  1.15     8.04      0.85               ``clkbuf_leaf_87_clk_dsp_root_regs``
-   =======  =======  ========  =================  ====================================
+   =======  =======  ========  =================  ===========================
+   ``VDD``  0.84     5.87      1.16               ``u_slice2.u_ram1.u_macro``
+   ``VSS``  0.85     5.93      1.15               ``u_slice2.u_ram1.u_macro``
+   =======  =======  ========  =================  ===========================
 
 .. end figures
 
@@ -552,47 +556,17 @@ What is not signed off
 
 .. figures: open
 
-Sign-off run ``signoff_third`` gave SIGNOFF FAIL on this database, and failed:
+Sign-off run ``signoff_ninth`` gave SIGNOFF PASS on this database: 27 checks
+passed, none failed, and these had nothing to judge: lock, frozen, antenna,
+rebuilt, levels, faults, record.
 
-- slack hold/func/TT: -0.014682 ns (at least 0), u_engine._18591_/QN to
-  u_engine._18417_/SI; 23 of 22856 endpoints miss, by 0.08571 ns in all
-- slack hold/func/FF: -0.035716 ns (at least 0), u_engine._19424_/QN to
-  u_engine._18297_/SI; 937 of 22856 endpoints miss, by 8.63 ns in all
-- slack setup/shift/SS: -0.23858 ns (at least 0), scan_en to
-  u_engine._19127_/SE; 633 of 33994 endpoints miss, by 78.37 ns in all
-- slack hold/shift/SS: -0.002733 ns (at least 0), scan_in[15] to
-  u_ahb._1208_/SI; 1 of 22872 endpoints miss, by 0.002733 ns in all
-- slack hold/shift/TT: -0.014682 ns (at least 0), u_engine._18591_/QN to
-  u_engine._18417_/SI; 19 of 22872 endpoints miss, by 0.06045 ns in all
-- slack hold/shift/FF: -0.035066 ns (at least 0), u_slice0._23702_/QN to
-  u_slice0._23038_/SI; 892 of 22872 endpoints miss, by 8.093 ns in all
-- clocks slew/func/TT: 74.057 ps (at most 60), u_slice1._23470_/CLK; 2 of 10632
-  pins over
-- clocks slew/shift/TT: 74.057 ps (at most 60), u_slice1._23470_/CLK; 2 of
-  10632 pins over
-- electrical slew/func/SS: 9 pins over; worst wire1726/A 0.4463 ns (at most
-  0.32), u_slice0._22905_/D 0.4204 ns (at most 0.32)
-- electrical slew/func/TT: 3 pins over; worst wire1726/A 0.4399 ns (at most
-  0.32), wire491/A 0.4132 ns (at most 0.32)
-- electrical slew/func/FF: 7 pins over; worst wire1726/A 0.4391 ns (at most
-  0.32), wire491/A 0.4135 ns (at most 0.32)
-- electrical slew/shift/SS: 9 pins over; worst wire1726/A 0.4463 ns (at most
-  0.32), u_slice0._22905_/D 0.4204 ns (at most 0.32)
-- electrical slew/shift/TT: 3 pins over; worst wire1726/A 0.4399 ns (at most
-  0.32), wire491/A 0.4132 ns (at most 0.32)
-- electrical slew/shift/FF: 7 pins over; worst wire1726/A 0.4391 ns (at most
-  0.32), wire491/A 0.4135 ns (at most 0.32)
-
-The constraints (``constraints/shift.sdc``) have changed since that run, so the
-slack in the tables above, which comes from the constraints as they stand, can
-differ from that run's.
 
 .. end figures
 
-The project's own checks on the same database (``make targets-check``) also
-miss the insertion delay and skew targets at every corner and the
-utilization target (run ``signoff_third``). The hand-off itself leaves these
-points open:
+The project's own checks on the same database (``make targets-check``:
+utilization, aspect, SLVT share, insertion delay and skew on the final SPEF
+at SS, TT and FF, four-state power-up, every signal net routed) passed in
+the same run. The hand-off itself leaves these points open:
 
 - The functional models carry no arcs on the framer, monitor and DAC ports.
   Time those flat or against the windows.
@@ -602,5 +576,10 @@ points open:
   density was not judged, since the ASAP7 technology LEF has no limits for it.
 - The cross-clock skew report is only as good as the parasitics that it
   names.
+- Hold at FF is met with 3.2 ps to spare in functional mode and 4.0 ps in
+  shift, on top of the block's 8 ps hold uncertainty, and 6.0 ps on the AHB
+  inputs and 6.9 ps on ``dac_data``. A flat top can read hold inside the
+  block a few ps worse than the block alone; time it flat before you take
+  the margin for granted.
 - The self-contained constraints hold the arrivals of one database. After
   any change to the layout, run ``make handoff`` again.

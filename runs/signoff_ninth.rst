@@ -128,3 +128,16 @@ ran:
 
 The stages after placement were not repeated in a
 second checkout in this run.
+
+Release run
+-----------
+
+On the same database, after ``--record`` had renewed ``runs/signoff.csv``,
+``signoff run signoff/helvite_dpd.toml --release --out build/signoff/release
+-j 4`` gave ``SIGNOFF PASS helvite_dpd: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults``, with the release bars met (report
+``release`` true, nothing left unrun). ``make handoff`` (26 OpenROAD
+sessions, under 4 minutes at ``-j4 HANDOFF_THREADS=2``) read every view back
+with no difference, ``make handoff-negative`` refused both of its bad inputs,
+and ``make scan-sim SCAN_ODB=build/flow/results/6_final.odb`` returned the
+pattern from all 16 chains of the final netlist.

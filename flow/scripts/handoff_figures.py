@@ -345,7 +345,13 @@ def build(args):
             continue
         items = [item for item in check.get("items", []) if item.get("status") == "fail"]
         failing += [f"- {name} {item['name']}: {item['text']}" for item in items] or [f"- {name}"]
-    lines = [f"Sign-off run ``{args.signoff_run}`` gave SIGNOFF {report['verdict']} on this database, and failed:", ""]
+    if failing:
+        lines = [f"Sign-off run ``{args.signoff_run}`` gave SIGNOFF {report['verdict']} on this database, and failed:", ""]
+    else:
+        na = [name for name, check in report["checks"].items() if check.get("status") == "n/a"]
+        passed = [name for name, check in report["checks"].items() if check.get("status") == "pass"]
+        lines = [f"Sign-off run ``{args.signoff_run}`` gave SIGNOFF {report['verdict']} on this database: "
+                 f"{len(passed)} checks passed, none failed, and these had nothing to judge: {', '.join(na) or 'none'}."]
     changed = [path for path in args.sdc if report["inputs"].get(path) != digest(path)]
     after = [""]
     if changed:
@@ -356,7 +362,7 @@ def build(args):
 
     # Skew report
     skew = open(args.skew).read()
-    parasitics = re.search(r"propagated clocks, ([^.]+)\.", skew)
+    parasitics = re.search(r"propagated clocks, (.+)\.$", skew, re.M)
     lines = [f"The cross-clock skew report ``{args.skew}`` (copied to ``clock_skew.rpt`` in the hand-off) was",
              f"written with {parasitics.group(1) if parasitics else 'unnamed parasitics'}."]
     if not parasitics or "placement" in parasitics.group(1):

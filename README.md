@@ -13,9 +13,9 @@ The block `helvite_dpd` is one flat level in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with on-block divide-by-2 and divide-by-4 clocks, a 5:1 strip outline
 and full scan.
 
-![Routed layout of run signoff_seventh](runs/signoff_seventh.png)
+![Routed layout of run signoff_ninth](runs/signoff_ninth.png)
 
-The picture is the GDS of run `signoff_seventh` (commit d961ade; M2 blue, M3
+The picture is the GDS of run `signoff_ninth` (commit 9e80214; M2 blue, M3
 red, M4 green, M5 orange; the SRAMs have no layout in the kit's views and show
 blank; engine at the west end, AHB slave at the east end). The placement by
 unit of an earlier flow is in `runs/place_copies.png`.
@@ -27,6 +27,10 @@ unit of an earlier flow is in `runs/place_copies.png`.
 - `doc/interface.rst`: ports, budgets, registers and the outcome where
   requests meet.
 - `doc/design_review.rst`: review findings and the tests that cover them.
+- `doc/test_plan.rst`: the bench's cases, the mutant survivors and the
+  formal runs.
+- `doc/integration.rst`: hand-off views, pins, clocks, timing, scan, power
+  and keep-outs for chip integration.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
@@ -68,67 +72,96 @@ its inputs changes.
 
 ## Status
 
-Sign-off passes. Run `signoff_seventh` (`runs/signoff_seventh.rst`), a
-`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 4a626d5,
-resumed at commit d961ade from the post-route change in the same build folder
-(every earlier stage had the same inputs in both commits), gave:
+Sign-off passes and every own check passes. Run `signoff_ninth`
+(`runs/signoff_ninth.rst`), one `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of commit 9e80214 with an empty build folder (68 minutes at 8
+threads), ended with exit status 0:
 
     SIGNOFF PASS helvite_dpd: 27 passed; not applicable: lock, frozen, antenna,
     rebuilt, levels, faults, record
 
-Setup and hold are met in both modes at SS, TT and FF (worst setup +29.3 ps at
-SS, worst hold +4.8 ps at FF), slew, capacitance and clock-pin slew are inside
-their limits, routing, DRC and LVS are clean, and `signoff/pending` is empty.
-The figures in the tables below are from that run unless a row says otherwise.
+Setup and hold are met in both modes at SS, TT and FF (worst setup +65.2 ps
+at SS, worst hold +3.2 ps at FF), slew, capacitance and clock-pin slew are
+inside their limits, routing, DRC and LVS are clean, and `signoff/pending` is
+empty. The project's own checks (`make targets-check`: utilization, aspect,
+SLVT share, insertion delay and skew on the final SPEF at SS, TT and FF,
+four-state power-up, every signal net routed) all pass in the same run. The
+figures in the tables below are from that run unless a row says otherwise.
+Synthesis, floorplan and placement repeat byte for byte in a second checkout
+(`runs/signoff_ninth.rst`, *Repeatability*); the later stages were run once.
 
 Open:
 
-- The project's own clock check misses one figure: `clk_dsp`/`clk_dac` skew
-  85.7 ps at SS against 80 (73.2 at TT, 67.4 at FF), so `make signoff` ends
-  with an error after the sign-off run. The pair is `u_clkgen._339_`, the
-  `clk_dsp` flop that launches the enable of the forwarded DAC clock gate
-  (323.6 ps), and that gate (236.0 ps), which sits on a `clk_dac` branch at the
-  `dac_clk` port. Every other pair of the 2,158 paths is inside the limit.
-  Best figure 80.9 ps (a scratch run of the flow of fde2337), 82.4 ps in run
-  `signoff_sixth`. What was tried: root paths balanced toward the `clk_dsp`
-  target (`runs/cts_balance.rst`, 79.7 ps at the tree stage on placement
-  parasitics); delaying the gate, which the DAC port's hold (+12.1 ps at FF
-  on `dac_data`) does not leave room for; clocking the enable flop earlier,
-  which would take it 90 ps from the other `clk_dsp` flops and break the
-  domain's own skew. Not closed.
 - Three mutant survivors stay listed; two are proved unobservable at the ports
   by formal runs (`tb/formal`), the third (record read enable) by a written
-  argument only (`doc/test_plan.rst`).
-- The hand-off views (`make handoff`, `doc/integration.rst`) have been built
-  and read back only from the database of run `eco_first`, not from run
-  `signoff_seventh`'s.
+  argument only (`doc/test_plan.rst`, *Survivor 98*).
 - The post-route change does not repair setup: `repair_timing -setup` on a
   routed database stopped the tool in every sequence tried
   (`runs/eco_in_place.rst`); the change reports setup at SS, and sign-off
   judges it.
+- Hold at FF is thin: +3.2 ps in `func` (to a write-data pin of the I record
+  SRAM) and +4.0 ps in `shift`, on top of the specification's 8 ps hold
+  uncertainty. The post-route change repairs to a 5 ps margin on the flow's
+  own extraction and left +4.1 ps there; the block keeps no further margin
+  for a flat top, whose hold inside a block can read a few ps worse.
+- The setup slack depends on the netlist that synthesis happens to write:
+  two netlists of the same flow gave +23.8 and +38.5 ps (run
+  `signoff_eighth` and its companion) and this one +65.2 ps. Synthesis now
+  repeats exactly, so each commit gives one figure.
 
 Closed in this flow, each with its run:
 
+- Clock trees are built by hand (`flow/scripts/cts.tcl`): sized and isolated
+  root paths, per-channel leaves, branches and a trunk of equal stage count,
+  the inferred clock gates among the leaves, and SRAM clock pins on their own
+  buffers. On the final SPEF at SS: insertion delay 332.7 ps `clk_dsp`, 390.0
+  `clk_dac`, 369.1 `clk_dac_gated`, 330.2 `clk_fr`; skew 8 to 59 ps per
+  domain; `clk_dsp`/`clk_dac` 62.5 ps at the flops that exchange data
+  (`runs/cts_tree.rst`, `runs/cts_cross_pairs.rst`).
+- The `clk_dsp`/`clk_dac` miss of run `signoff_seventh` (85.7 ps): the
+  divider flops are SLVT, and the enable flop of the forwarded clock gates
+  hangs on the net of its clock path that lies between the gates and the
+  `clk_dsp` target (`runs/cts_cross_pairs.rst`; 66.1 ps in run
+  `signoff_eighth`, 62.5 ps now).
 - Routability: each unit is spread over its channel in the placer's order in x
-  and, in upright stripes, over the core height (`runs/place_stripes.rst`):
-  the detailed route ends clean in seven iterations (611 violations left after
-  thirteen without the stripes).
-- The clock trees are built by hand (`flow/scripts/cts.tcl`): on the final
-  SPEF, insertion delay 339.1 ps `clk_dsp` and 398.0 ps `clk_dac` at SS,
-  skew 5 to 50 ps per domain; a clock gate with flops spread over more than
-  40 um gets two leaves (clock-pin slew 65.4 ps on 9 pins in run
-  `signoff_sixth`, 49.3 ps worst now).
+  and, in upright stripes, over the core height (`runs/place_stripes.rst`);
+  the detailed route ends clean in five iterations.
 - Hold is repaired after global route on its parasitics, one corner and mode a
-  session (3,215 hold buffers), and after routing on the extracted SPEF read
+  session (3,359 hold buffers), and after routing on the extracted SPEF read
   back; the change then routes from the kept guides, so the clock wires stay
-  put (`runs/eco_keep_guides.rst`; a new global route had moved hold by 20 to
-  30 ps at the crossings, run `signoff_sixth`).
+  put (`runs/eco_keep_guides.rst`).
 - `scan_en` takes the 3 ns tester budget against both tester clocks, hold
-  included, on a planned tree; shift setup +613.2 ps and hold +6.2 ps at FF.
+  included, on a planned tree; shift setup +629.7 ps at SS and hold +4.0 ps
+  at FF.
 - The outline is frozen in the settings (die 453.87 x 94.23 um), every unit is
   kept in its own channel (negative run in CI), `STATUS` reads READY correctly
   after a short reset (bench case `reset_first`), and synthesis stops on a reset
   behind an inferred clock gate (negative run in CI).
+- Synthesis repeats exactly (ABC on one thread, the design sorted by name
+  before renaming), so two clean checkouts of one commit give one layout.
+- Hand-off views (`make handoff`): GDS, netlists, LEF, Liberty models and
+  SPEF of run `signoff_ninth`'s final database, with self-contained SDCs,
+  each model written in a session of its own corner; every view read back
+  with no difference (largest 0.001 ps), and `make handoff-negative` refuses
+  a LEF without a pin and a slack moved by 1 ps. The tables of
+  `doc/integration.rst` are from them. The scan shift simulation passed on
+  the final netlist (all 16 chains).
+
+## Release
+
+Release 1.0 is the final database of run `signoff_ninth` (flow and RTL of
+commit 9e80214). On that database, `signoff run signoff/helvite_dpd.toml
+--release` gave
+
+    SIGNOFF PASS helvite_dpd: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults
+
+with the release bars met and the record check passing against
+`runs/signoff.csv`, which that run's `--record` wrote. `make handoff
+HANDOFF_RUN=signoff_ninth HANDOFF_SIGNOFF_RUN=signoff_ninth` then builds the
+views for chip integration from it. Since synthesis to placement repeat byte
+for byte, a clean checkout rebuilds the same netlist and placement; the
+later stages were run once for this release.
 
 ## RTL freeze
 
@@ -144,27 +177,27 @@ failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup +29.3 ps at SS, +322.0 TT, +473.7 FF (func); shift +613.2 ps at SS | signoff_seventh |
-| hold | 0 at every corner, both modes | func +18.0 SS, +11.2 TT, +4.8 FF; shift +20.9, +12.5, +6.2 ps | signoff_seventh |
-| throughput | 8 samples per arm per cycle | 8.00 | signoff_seventh (bench) |
-| loop latency | at most 18 ns | 10.0 ns | signoff_seventh (bench) |
-| size | about 50,000 cells | 56,871 logic cells, 61,179 mapped with buffers (D = 3), 68,933 placed | signoff_seventh |
-| outline | 5:1 | core 449.55 x 89.91 um (5.000:1), die 453.87 x 94.23 um | signoff_seventh |
-| utilization | 52% | 51.7% at the floorplan, 54.6% final (within 52 +- 3) | signoff_seventh (targets-check) |
-| SLVT share | at most 35% | 18.39% | signoff_seventh (targets-check) |
-| uncertainty, derates, port budgets | limits file | in the SDC; sdc, constrained and exceptions pass | signoff_seventh |
-| skew | 80 ps per domain and between related clocks | 5 to 50 ps per domain; `clk_dsp`/`clk_dac` 85.7 ps at SS (miss), 73.2 TT, 67.4 FF; `clk_dsp`/`clk_fr` 27.2 ps | signoff_seventh (targets-check) |
-| insertion delay | 350 ps, 420 ps through a divider | 339.1 ps `clk_dsp`, 398.0 `clk_dac`, 366.1 `clk_dac_gated`, 319.6 `clk_fr` at SS | signoff_seventh (targets-check) |
-| clock-pin slew | 60 ps at TT | 49.3 ps | signoff_seventh |
-| signal slew | 0.32 ns | 0.285 ns worst at SS, no pin over | signoff_seventh |
-| static IR | 2% per rail | 0.87% | signoff_seventh |
-| signal layers | M2 to M7 | no signal wire above M7 | signoff_seventh (routing) |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | signoff_seventh |
-| power | workload | 87.2 mW (SRAMs 68.7 mW, clock 7.8 mW) | signoff_seventh |
-| coverage | 90% lines and branches | 97.8% and 97.4% | signoff_seventh |
+| clock | 1.0 GHz at SS | setup +65.2 ps at SS, +337.6 TT, +469.6 FF (func); shift +629.7 ps at SS | signoff_ninth |
+| hold | 0 at every corner, both modes, with 8 ps uncertainty | func +12.1 SS, +8.9 TT, +3.2 FF; shift +12.1, +8.9, +4.0 ps | signoff_ninth |
+| throughput | 8 samples per arm per cycle | 8.00 | signoff_ninth (bench) |
+| loop latency | at most 18 ns | 10.0 ns | signoff_ninth (bench) |
+| size | about 50,000 cells | 56,871 logic cells, 61,179 mapped with buffers (D = 3), 69,091 placed | signoff_ninth |
+| outline | 5:1 | core 449.55 x 89.91 um (5.000:1), die 453.87 x 94.23 um (42,768 um2, goal at most 42,770) | signoff_ninth |
+| utilization | 52% | 51.7% at the floorplan, 54.63% final (within 52 +- 3) | signoff_ninth (targets-check) |
+| SLVT share | at most 35% | 18.37% | signoff_ninth (targets-check) |
+| uncertainty, derates, port budgets | limits file | in the SDC; sdc, constrained and exceptions pass; port skew within limits | signoff_ninth |
+| skew | 80 ps per domain and between related clocks | 8.2 to 58.6 ps per domain at SS; `clk_dsp`/`clk_dac` 62.5 ps SS, 52.0 TT, 46.0 FF; `clk_dsp`/`clk_dac_gated` 32.4, `clk_dsp`/`clk_fr` 32.7 ps at SS | signoff_ninth (targets-check, final SPEF) |
+| insertion delay | 350 ps, 420 ps through a divider | 332.7 ps `clk_dsp`, 390.0 `clk_dac`, 369.1 `clk_dac_gated`, 330.2 `clk_fr` at SS | signoff_ninth (targets-check, final SPEF) |
+| clock-pin slew | 60 ps at TT | 47.4 ps | signoff_ninth |
+| signal slew, capacitance | 0.32 ns, 23.04 fF | 0.280 ns and 14.3 fF worst, no pin over | signoff_ninth |
+| static IR | 2% per rail | 0.85% | signoff_ninth |
+| signal layers | M2 to M7 | no signal wire above M7 (2,185 um on M7) | signoff_ninth (routing) |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | signoff_ninth |
+| power | workload | 87.3 mW at TT (SRAMs 68.7 mW, an estimate from their abstract models; clock 7.9 mW) | signoff_ninth |
+| coverage | 90% lines and branches | 97.8% and 97.4%; mutants 96.7% (all) and 90.0% (control) caught | signoff_ninth |
 
 The cross-clock skew report for chip integration is
-`runs/clock_skew_signoff_seventh.rpt` (written by `make check-clock-skew` on
+`runs/clock_skew_signoff_ninth.rpt` (written by `make check-clock-skew` on
 the final SPEF), and the worst path of each clock group at SS and FF is in
-`runs/signoff_seventh_paths.txt` (written by `flow/scripts/path_excerpts.py`
+`runs/signoff_ninth_paths.txt` (written by `flow/scripts/path_excerpts.py`
 from sign-off's timing reports).
