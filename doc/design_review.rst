@@ -116,7 +116,7 @@ plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 t
      - Hold was repaired on placement estimates and the post-route change never read its extracted parasitics back.
      - high
      - Hold is repaired after global routing on its parasitics, one corner and one mode a session, then setup at SS; the post-route change reads the extracted SPEF back, keeps the route when nothing changed, and otherwise routes from the kept guides (DR-25).
-     - Sign-off timing in both modes at SS, TT and FF (run ``signoff_seventh``); its record gives the hold buffer count.
+     - Sign-off timing in both modes at SS, TT and FF (runs ``signoff_seventh`` and ``signoff_ninth``); their records give the hold buffer count (3,359 after the tree and 12 after routing in ``signoff_ninth``).
    * - DR-21
      - The own skew check and the cross-clock skew report read placement parasitics.
      - low
