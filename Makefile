@@ -6,9 +6,10 @@ include flow/flow.mk
 include flow/route.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 help:
-	@echo "tests:  make test | bench | cases"
+	@echo "tests:  make test | bench | bench-eco | cases | eco-cases"
 	@echo "flow:   make synth | floorplan | pdn | scan | global_place | place | report"
 	@echo "checks: make early | flowcheck | flowcheck-negative | ci-flow"
 	@echo "handoff: make handoff | handoff-negative | handoff-doc"
@@ -21,7 +22,12 @@ bench:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# Everything that CI runs
-test: bench ci-flow
+# The ECO's copy: lock, design and its bench
+ECO_CONFIG ?= signoff/helvite_dpd_clip_guard.toml
+bench-eco: eco-copy
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(THREADS)
 
-.PHONY: help bench cases test
+# Everything that CI runs
+test: bench bench-eco ci-flow
+
+.PHONY: help bench bench-eco cases test

@@ -114,7 +114,8 @@ address and a write to a read-only register end with ERROR.
    0x0004           STATUS   RO      ``hclk``     bit 0 READY
    0x0008           SCRATCH  RW      ``hclk``     32 bits, reset 0 by ``ahb_hresetn``
    0x0010           CTRL     RW      ``clk_dsp``  bit 0 LOAD
-   0x0020           ADAPT    RW      ``clk_dac``  bit 0 EN, bits 5:4 MU, bits 12:8 POS
+   0x0020           ADAPT    RW      ``clk_dac``  bit 0 EN, bits 5:4 MU, bits 12:8 POS,
+                                                  bit 16 CLIP, bit 24 CLIPPED (RO)
    0x0024           DELAY    RW      ``clk_dac``  bits 6:0 D, reset 2
    0x0028           GAIN     RW      ``clk_dac``  bits 15:0 G
    0x0400 - 0x07FC  TABLE    RW      ``clk_dac``  correction table entries
@@ -140,7 +141,12 @@ ADAPT
    EN enables adaptation and starts the engine's gated clock. MU sets mu =
    2^MU. POS is the capture position (0 to 31) of the drive window within the
    framer word. Every write to ADAPT restarts the fill count, whatever it
-   changes.
+   changes. CLIP = 1 skips every update whose error sign is unknown because the
+   monitor sample reads 4095 and the target lies above 4095. CLIPPED is set when
+   an update that would have been made is skipped by CLIP, and is cleared by a
+   read of ADAPT, which returns its value from before the read. Writes ignore
+   CLIPPED, and ``ahb_hresetn`` does not clear it. Both bits are
+   new in release 1.1 and read as zero in release 1.0.
 
 DELAY
    D is the loop delay d in ``clk_fr`` cycles, 2 to 127. A write of 0 or 1 ends
@@ -193,7 +199,17 @@ Where requests meet
                                         Samples in the overlap with the old mode sum
                                         zero responses for the load-mode cycles.
    ``ADAPT`` or ``DELAY`` written       The fill count restarts and updates in flight
-   while adapting                       are cancelled.
+   while adapting                       are cancelled (up to tick 4i + 3 for the
+                                        update of sample i).
+   A skip by ``ADAPT.CLIP`` at the      The read returns ``CLIPPED`` as it stood before
+   tick at which a read of ``ADAPT``    the tick. The skip sets it again at that tick,
+   lands                                so the next read returns 1.
+   AHB table write and a skipped        The AHB value stands in the master and the
+   update to the same entry             replicas. The skip sends no message.
+   A skip by ``ADAPT.CLIP`` at the      The skip follows ``CLIP`` as it stood before the
+   tick at which a write to ``ADAPT``   tick, and sets ``CLIPPED``. The write leaves
+   lands                                ``CLIPPED`` as it is and restarts the fill
+                                        count.
    A transfer during a handshake        It waits: the slave takes one access at a
                                         time and holds ``ahb_hreadyout`` low.
    ``rst_n`` during a handshake         ERROR. Whatever the other side did is

@@ -10,6 +10,11 @@ sends a 256-bit word to the dual DAC every 500 MHz cycle. An adaptation engine
 compares monitor photodiode samples with the intended intensity and trains the
 correction tables by sign-error LMS.
 
+This document describes release 1.1. Release 1.0 lacks the clip guard
+(section Clip guard), which release 1.1 adds as an ECO on the layout of 1.0.
+From ``rst_n`` on, as long as every write to ``ADAPT`` has bit 16 at 0, release
+1.1 behaves exactly as release 1.0, cycle for cycle.
+
 The block is ``helvite_dpd``, one flat level in ASAP7, timed at 1.0 GHz at the
 SS corner (0.63 V, 100 C). The ports and registers are in the interface
 document (Helvite-DPD interface). This document gives the function, the
@@ -309,7 +314,8 @@ For monitor sample i with fields fI and fQ from record i - d:
    e = x - t, with x the monitor sample (sign registered at tick 4i + 2)
 
 sign(v) is +1 for v > 0, -1 for v < 0 and 0 for v = 0. At tick 4i + 4, for each
-arm A and each k, the entry T(A, k)[index k of A's record] becomes
+arm A and each k, the entry T(A, k)[index k of A's record] becomes, unless the clip
+guard skips the update (section Clip guard),
 
    min(127, max(-128, T + (-mu * sign(e) * sign(fA))))
 
@@ -317,6 +323,46 @@ with mu = 2^MU (``ADAPT.MU``, mu = 1, 2, 4 or 8). The master is written and the
 update message, with every table marked valid, is registered in the same edge.
 This is a one-cycle read-modify-write, so an update always sees the one before
 it, even on the same entry.
+
+Clip guard
+~~~~~~~~~~
+
+The monitor ADC clips at code 4095. When x is 4095 and t is above 4095 (t has
+15 bits), the intensity at the photodiode is at or above full scale and the
+sign of e is unknown. Release 1.0 takes it as negative. With ``ADAPT.CLIP`` set,
+release 1.1 skips every update whose sign is unknown in this way. The update
+is still made when x is 4095 and t is at most 4095, and when x is 0, because
+the sign is exact there and these are the updates that bring the drive back
+from overload.
+
+The guard is decided from registers of the error stage, written at tick 4i + 2
+together with the error sign, so the loop latency is unchanged. A skipped
+update changes nothing: the master is not written, no message is sent, the
+replicas keep their entries, and the fill count is not restarted. Updates for
+later monitor samples go on as usual. The guard acts only on LMS updates. AHB
+table writes, the table clear after a reset and their messages are never
+skipped, and an AHB write to the entry of a skipped update stands in the
+master and the replicas. The guard's register in the error stage is loaded at
+every edge of the engine's gated clock and holds its value while adaptation
+is off, but it is used only for an update that would be made.
+
+With x = 4095 and t = 4095, e is 0: the update is made and changes no entry,
+its message is sent, and ``CLIPPED`` is not set. With x = 0 the sign is exact
+for every t, and the update is made.
+
+``ADAPT.CLIPPED`` is set at tick 4i + 4 when the update for sample i would have
+been made (adaptation enabled, the fill count and restart rules of section
+Fill count and restarts met) and the guard skips it. A read of ``ADAPT`` returns
+the flag as it stands before the tick at which the read lands, and clears it at
+that tick, unless a skip is made at the same tick, which leaves it set. Writes
+to ``ADAPT`` do not change it, so firmware can poll the flag with reads and
+never restart adaptation by doing so. ``rst_n`` clears it, and ``ahb_hresetn``
+does not. No skip is made, and so ``CLIPPED`` is not set, while ``ADAPT.CLIP``
+is 0. A flag set before ``CLIP`` was cleared stays set until a read of
+``ADAPT`` or ``rst_n``. Because any read of ``ADAPT`` clears the flag, firmware
+that reads ``ADAPT`` for another field must keep the flag it returns. The guard at tick 4i + 4 uses ``ADAPT.CLIP`` as it stands
+before that tick, so a write to ``ADAPT`` that lands at tick 4i + 4 takes effect
+from the next update on.
 
 Loop latency
 ~~~~~~~~~~~~

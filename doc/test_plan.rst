@@ -172,6 +172,94 @@ For both resets together, ``reset_both`` lets ``rst_n`` end inside
 ``rst_n`` still be asserted at the first edge after ``ahb_hresetn``, where a
 ``CTRL`` write and a table write must be refused.
 
+Release 1.1: clip guard
+-----------------------
+
+Release 1.1 adds the clip guard of the specification (section Clip guard) as
+an ECO. Its RTL, bench and model changes are patches under ``eco/clip_guard``,
+which ``make eco-copy`` applies to a copy of release 1.0 in
+``build/eco/clip_guard``. ``make eco-cases`` writes every case from the copy's
+model, and the 1.0 cases come out unchanged. To write only the new case, run::
+
+   python3 build/eco/clip_guard/model/gen_cases.py clip_guard
+
+Two cases in one run
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off allows twelve runs, and release 1.0 already uses all of them. The
+bench therefore takes ``+then=NAME``, which runs a second case after the first
+in the same simulation. When the first case ends, the bench pulls ``rst_n`` and
+``ahb_hresetn`` low, lets the clocks stop, and starts the second case at least
+100 ns later on a multiple of 10 ns, where ``clk_dsp`` and ``hclk`` have the
+phases of a fresh run. The second case starts from its own reset with fresh
+counters, and no check looks at the gap. The ECO's run list has
+``+test=reset_first +then=clip_guard`` in place of ``+test=reset_first``, and
+the run takes 60 us of simulated time.
+
+The case
+~~~~~~~~
+
+In ``clip_guard`` the monitor samples come from a script instead of the plant,
+so the case chooses x for each sample. After a first part on random traffic,
+the framer repeats one word. The drive window of capture position 16 then
+never changes, and t follows ``GAIN`` alone, so the case sets t exactly. Each
+part writes the six table entries that the updates change and reads them back
+with adaptation off. ``dac_data`` is checked at every edge throughout.
+
+.. table:: Parts of clip_guard
+
+   =========================  ===========================================  ==========================================
+   part                       what it drives                               rule checked
+   =========================  ===========================================  ==========================================
+   random, CLIP off and on    Random traffic, t on both sides of 4095,     With ``CLIP`` at 0 every update is made as
+                              x at 4095 for 40% of samples and 0 for 10%   in 1.0 and ``CLIPPED`` stays 0. With 1
+                                                                           only updates of unknown sign are skipped.
+   CLIP off, t 5000           x at 4095 between ordinary samples           Every update is made, as in 1.0.
+   CLIP on, t 5000            The same, then ordinary samples only, then   A read returns ``CLIPPED`` and clears it,
+                              4095 again                                   and the next skip sets it again.
+   CLIP on, t 3000 to 16384   t of 3000, 4095, 4096, 8192 and 16384, and   x = 4095 is made while t is at most 4095.
+                              x at 4095 or with one of its bits cleared    It is skipped for t with bit 12, 13 or 14
+                                                                           set alone. Any other x is made.
+   fill count                 ``DELAY`` of 60, x at 4095 only              No flag until the fill count allows
+                                                                           updates.
+   read meets skip            A read of ``ADAPT`` landing 4 ticks after,   The read returns the flag from before its
+                              at and 4 ticks before a skip, and one at a   tick. A skip at that tick leaves it set.
+                              skip with the flag already set
+   write meets skip           A write that clears ``CLIP`` landing at a    The skip follows ``CLIP`` from before the
+                              skip                                         write and sets ``CLIPPED``.
+   write meets update         A write that sets ``CLIP`` landing at an     The update is made. The updates that the
+                              update with x at 4095, and x at 4095 for     write cancels set no flag.
+                              the next two samples
+   table write meets skip     A table write in the slot before a skip of   The entry keeps the written value, or the
+                              the same entry, and before a made update     written value plus the step.
+   adaptation off, CLIP on    ``EN`` at 0 with ``CLIP`` at 1, x at 4095    The flag set before reads and clears with
+                                                                           the gated clock stopped, and no skip
+                                                                           sets it.
+   ADAPT bits                 A write of every bit but ``EN``              Writes ignore ``CLIPPED``, unused bits
+                                                                           read as 0.
+   rst_n with CLIP on         ``rst_n`` while skips set the flag, an       ERROR in the first cycle, then ``CLIP``,
+                              ``ADAPT`` read in the first ``hclk`` cycle   ``CLIPPED`` and the tables read 0.
+                              after it
+   after rst_n                Adaptation with ``CLIP`` at 0, then at 1     Updates as in 1.0 until ``CLIP`` is set.
+   =========================  ===========================================  ==========================================
+
+The generator checks its own intent against the model before it writes the
+case. Every ``CLIPPED`` read must return what the table above says, every
+targeted update must be made, skipped or cancelled as planned, and each table
+write must land in the slot before an update of the same entry. It prints how
+many updates were skipped and how many were made, by kind of sample.
+
+Against the RTL of release 1.0 the case fails from the first skip of the
+random part on, with 8,128 of its 18,515 ``dac_data`` words and 111 reads
+wrong.
+
+Sign-off's default draw of mutants on the copy catches 29 of 30 and 18 of 20,
+and leaves the three survivors of release 1.0 (survivor 98 now sits at line 257
+of ``dpd_engine.sv``). Only one mutant of that draw lies on a signal that
+release 1.0 lacks, and it is caught. None lies in the guard's compare or in
+``CLIPPED``, so a review that wants those mutants needs another draw
+(``--seed``).
+
 Misses found and fixed
 ----------------------
 

@@ -1,0 +1,67 @@
+# Release 1.1: the functional ECO clip_guard on the final database of release 1.0
+include = "signoff/helvite_dpd.limits.toml"
+design = "build/eco/clip_guard/design.json"
+
+[files]
+# The patched RTL synthesized with the frozen flow's settings: equivalence
+# checks the ECO layout against it
+synth = "build/eco/clip_guard/flow/results/1_synth.v"
+odb = "build/eco/clip_guard/flow/results/6_final.odb"
+gds = "build/eco/clip_guard/flow/results/6_final.gds"
+
+[frozen]
+start = "build/flow/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a functional ECO on the placed, clock-built and routed database of release 1.0"
+except = []
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched by location after synthesis; the ECO's flops join the nearest chain"
+# Crossings between hclk and the clk_dsp family (specification, Register handshakes)
+[[crossing]]
+scheme = "synchroniser"
+from = ["dsp_hs_req", "eng_hs_req", "dsp_hs_ack", "eng_hs_ack", "tables_ready"]
+gated_by = ["dsp_reset[3]"]
+reason = "handshake requests and acknowledges and the READY level, each into a two-flop synchronizer; the load's request synchronizer is cleared by its unit's copy of the clk_dsp reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["dsp_hs_addr", "dsp_hs_write", "dsp_hs_wdata"]
+reason = "address, write flag and write data (one set of registers serves both handshakes), registered before the request rises and held until the acknowledge; the receiver reads them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["dsp_hs_rdata", "dsp_hs_error", "eng_hs_rdata", "eng_hs_error"]
+reason = "read data and error, set with the acknowledge and held until the request falls; the AHB slave reads them only on its synchronized acknowledge"
+
+# rst_n (specification, Resets): asynchronous, into the two reset synchronizers.
+# In shift, scan_mode holds the synchronizers out of reset.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, which clears the clk_dsp and hclk reset synchronizers"
+
+# Inputs that the slave ignores (interface, Ports)
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite burst and protection attributes are accepted and ignored, and HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
