@@ -23,7 +23,6 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # The ECO's copy: lock, design and its bench
-ECO_CONFIG ?= signoff/helvite_dpd_clip_guard.toml
 bench-eco: eco-copy
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(THREADS)
 
