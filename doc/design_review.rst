@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Each finding below names
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Findings DR-1 to
 DR-11 come from the first round, DR-12 to DR-14 from a second reading of the
-plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 to DR-27 from the detailed routes, post-route changes and whole runs of the current flow. Test names are runs of the top-level testbench (``+test=NAME``).
+plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 to DR-27 from the detailed routes, post-route changes and whole runs of the current flow. Rows ECO-1 to ECO-23, for the clip guard of release 1.1, are in section Release 1.1: clip guard. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -152,3 +152,149 @@ plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 t
      - medium
      - ABC runs on one thread in synthesis, and the design is sorted by name after ABC and before renaming.
      - Two syntheses in two checkouts wrote byte-identical netlists, and the floorplan and placement that followed were byte-identical too (run ``signoff_ninth``'s record).
+
+Release 1.1: clip guard
+-----------------------
+
+Release 1.1 adds the clip guard of the specification (section Clip guard) as a
+functional ECO on the layout of release 1.0. A review was held on the change's
+specification against the requirements. The first table gives the five risks
+that the change request named, ECO-1 to ECO-5, and the second the review's
+findings, ECO-6 to ECO-23. The review graded each finding serious or minor,
+and the second table gives these grades as high and low.
+
+Each part named below is a part of the bench case ``clip_guard`` as the test
+plan gives it (section Release 1.1: clip guard, table Parts of clip_guard).
+The ECO's run list makes that case after ``reset_first`` in the same
+simulation (``+test=reset_first +then=clip_guard``). Each sign-off check named
+below is a check of the configuration ``helvite_dpd_clip_guard``, and the
+figures of the ECO run are in its record (runs/eco_clip_guard.rst).
+
+.. list-table:: Risks named by the change request
+   :header-rows: 1
+   :widths: 6 32 31 31
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - ECO-1
+     - A guard on every end code skips the updates of exact sign that bring the drive back from overload, such as x = 4095 with t = 3000.
+     - The guard skips only updates with x at 4095 and t above 4095. The update is made when x is 4095 and t is at most 4095, and when x is 0.
+     - Part "CLIP on, t 3000 to 16384", which sets t to 3000, 4095, 4096, 8192 and 16384 with x at 4095 or with one of its bits cleared. It checks that the update at x = 4095 is made while t is at most 4095.
+   * - ECO-2
+     - A changed master-write enable sits on inferred clock gates with new names, so a data cone copied with the old enable clears the master while the replicas keep the entry.
+     - The ECO's logic difference (``flow/scripts/eco_diff.py``) rewires the enable pins of the 96 master-entry clock gates and keeps each gate's instance and place.
+     - Sign-off check ``equiv`` of the ECO layout against the resynthesized netlist of release 1.1, and sign-off check ``gatesim``, which runs ``clip_guard`` on the ECO netlist.
+   * - ECO-3
+     - Clearing the flag by a write to ``ADAPT`` restarts adaptation and loses updates, because every write to ``ADAPT`` restarts the fill count.
+     - ``CLIPPED`` is cleared by reads of ``ADAPT`` only, and writes leave it as it is.
+     - Part "CLIP on, t 5000", in which a read returns ``CLIPPED`` and clears it and the next skip sets it again. Part "ADAPT bits", in which writes ignore ``CLIPPED``.
+   * - ECO-4
+     - A route of only the touched nets crashed the router on this design before (run ``eco_incremental``).
+     - The ECO routes the whole design from the kept guides, the way the post-route change of release 1.0 routes clean (DR-25). An incremental global route gave none of the touched nets a guide, and box guides on them ended in a detailed-router crash, so the touched nets take their guides from a full global route of the changed design in a session that is not saved, and every other net keeps the guides of release 1.0.
+     - The ECO run's record (runs/eco_clip_guard.rst).
+   * - ECO-5
+     - Copying whole cones adds logic that other cones already share.
+     - The goal ``cells_added`` allows at most twice the cells of the logic difference.
+     - Sign-off goal ``cells_added``, and the count in the ECO run's record (runs/eco_clip_guard.rst).
+
+.. list-table:: Review findings on the clip guard
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-6
+     - The rule that the flag stays 0 with ``CLIP`` at 0 contradicted the rule that a write landing at a skip tick uses the old ``CLIP``.
+     - high
+     - The specification now says that no skip is made while ``CLIP``, as it stood before the tick, is 0. A flag set before ``CLIP`` was cleared stays set until a read of ``ADAPT`` or ``rst_n``.
+     - Part "write meets skip", in which a write that clears ``CLIP`` lands at a skip that follows the old ``CLIP`` and sets ``CLIPPED``. Parts "random, CLIP off and on" and "CLIP off, t 5000" check that every update is made with ``CLIP`` at 0. The test plan shows no part that reads the flag later with ``CLIP`` at 0, so a flag that stays set after ``CLIP`` is cleared is not covered by a directed case.
+   * - ECO-7
+     - The claim that release 1.1 with ``CLIP`` at 0 behaves as release 1.0 cycle for cycle was not stated precisely. The ECO's equivalence check does not prove it, because it compares the ECO layout with the RTL of release 1.1.
+     - high
+     - The specification (its opening note) states the claim from ``rst_n`` on, for as long as every write to ``ADAPT`` has bit 16 at 0.
+     - Every bench case of release 1.0 passes on the copy of release 1.1 (sign-off check ``bench``). On 8,192 random patterns the ECO's logic difference (``flow/scripts/eco_diff.py``) checks that, with the change's registers at 0, every register, clock gate enable, SRAM input and output port of the netlist of release 1.1 computes the same function as in the layout of release 1.0. No formal equivalence of release 1.0 against release 1.1 with ``CLIP`` tied to 0 was run, so the claim is open.
+   * - ECO-8
+     - The specification did not say what the guard's register holds outside tick 4i + 2 and while the gated clock is stopped. A skip that is not qualified by an LMS update that would be made cancels AHB table writes.
+     - high
+     - The guard's register is loaded at every edge of the engine's gated clock, holds its value while adaptation is off, and is used only for an update that would be made. The guard acts only on LMS updates, and AHB table writes, the table clear and their messages are never skipped.
+     - Part "adaptation off, CLIP on" checks that no skip sets the flag while the gated clock is stopped, and part "fill count" that no flag is set before the fill count allows updates. For table writes the test plan says only that each part writes the six entries that the updates change and reads them back with adaptation off. Part "table write meets skip" checks that a table write in the slot before a skip of the same entry keeps its value, and part "rst_n with CLIP on" reads the tables as 0 after the clear.
+   * - ECO-9
+     - The skip must change every master-write enable behind the inferred clock gates and every message valid bit together, or the master and the replicas part.
+     - high
+     - A skipped update writes no master entry and sends no message (specification, section Clip guard). The ECO rewires the enables of the master-entry clock gates (ECO-2).
+     - The runs of ECO-2, sign-off checks ``equiv`` and ``gatesim``.
+   * - ECO-10
+     - The read-to-clear bit crosses from ``clk_dac`` to ``hclk`` through the handshake's read data register, so an ``ahb_hresetn`` during an ``ADAPT`` read can lose a ``CLIPPED`` event. ``ahb_hresetn`` leaves both new bits as they are.
+     - low
+     - The specification now says that ``ahb_hresetn`` does not clear ``CLIPPED``.
+     - Sign-off check ``crossings`` covers the structure of the crossing. No bench case pulls ``ahb_hresetn`` during an ``ADAPT`` read with ``CLIPPED`` set, so the lost event is open.
+   * - ECO-11
+     - A read or a write of ``ADAPT`` that lands exactly at a skip tick rarely happens in random traffic.
+     - high
+     - Directed parts aim reads and writes of ``ADAPT`` at skip ticks.
+     - Part "read meets skip", with reads 4 ticks after, at and 4 ticks before a skip and one at a skip with the flag already set. Part "write meets skip", with a write that lands at a skip.
+   * - ECO-12
+     - The specification did not give the boundary t = 4095, where e is 0, the update is made and ``CLIPPED`` is not set, nor the cases with x = 0.
+     - low
+     - The specification (section Clip guard) now gives both.
+     - Part "CLIP on, t 3000 to 16384", which sets t to 4095 with x at 4095 and checks that the update is made. Part "random, CLIP off and on", in which x is 0 for 10% of the samples.
+   * - ECO-13
+     - Older sections of the specification and the interface still stated the behaviour of release 1.0.
+     - low
+     - Section Error and update of the specification now points to section Clip guard, and the interface (section Where requests meet) gives the cancel window up to tick 4i + 3.
+     - A change of the documents, with no test of its own.
+   * - ECO-14
+     - A skip done as an update of sign 0 would write the unchanged value and send an identical message, which no port shows, so mutants of the new logic need a check of their own.
+     - low
+     - None yet.
+     - Sign-off's mutant draw on the copy put one mutant on logic that release 1.0 lacks, and the bench caught it. No mutant lay in the guard's compare or in ``CLIPPED``. Open, until a draw with another seed or an assertion inside the design covers them.
+   * - ECO-15
+     - ``rst_n`` in mid-traffic, and the four-state start-up of the guard's register, which has no reset.
+     - low
+     - No change. The guard's register is used only for an update that would be made (ECO-8).
+     - Part "rst_n with CLIP on", with ``rst_n`` while skips set the flag and an ``ADAPT`` read in the first ``hclk`` cycle after it. The project's four-state simulation runs on the RTL of release 1.0 only, so the four-state start-up of release 1.1 is open.
+   * - ECO-16
+     - A new register with a reset behind an inferred clock gate would miss its reset while the gate is closed (DR-16).
+     - low
+     - The guard's register runs on the engine's gated ``clk_dac``, and ``CLIP`` and ``CLIPPED`` run on the free ``clk_dac`` root. ``CLIPPED`` has a reset and so is not behind an inferred gate.
+     - The gate check of synthesis passes on the netlist of release 1.1 ("no flop behind a clock gate has a reset (3922 gated flops)").
+   * - ECO-17
+     - The new flops must be scan flops on a chain of their own clock domain, or the tester cannot shift them.
+     - high
+     - The ECO stage puts each new register as a scan flop in front of the nearest register of the same clock (``flow/scripts/eco_apply.tcl``).
+     - The scan shift simulation through all 16 chains on the ECO netlist (``make eco-scan-sim``), recorded in runs/eco_clip_guard.rst.
+   * - ECO-18
+     - The new compare, from ``clk_fr`` and the gated ``clk_dac`` into the guard's register, and its path to about 100 clock gate enables are new timing paths.
+     - low
+     - None needed.
+     - Sign-off timing of the ECO configuration at SS, TT and FF with extracted parasitics.
+   * - ECO-19
+     - The workload runs with ``CLIP`` at 0, so it does not measure the loop latency with ``CLIP`` at 1.
+     - low
+     - None. The guard is decided from registers of the error stage, so the pipeline is unchanged (specification, section Clip guard).
+     - Open. The latency with ``CLIP`` at 1 rests on the unchanged pipeline.
+   * - ECO-20
+     - The frozen check's list keeps the placement and the clock tree of release 1.0, but not its routing.
+     - low
+     - None.
+     - Sign-off check ``frozen`` for the placement and the clock tree. The count ``nets_rerouted`` is in the ECO run's record (runs/eco_clip_guard.rst).
+   * - ECO-21
+     - Firmware must know that ``ID`` is unchanged, that any read of ``ADAPT`` clears ``CLIPPED``, and that a ``CLIPPED`` that stays set means that ``GAIN`` or the drive is out of range.
+     - low
+     - The specification now says that firmware that reads ``ADAPT`` for another field must keep the flag that the read returns. ``ID`` is unchanged.
+     - Listed, with no change to the design.
+   * - ECO-22
+     - A skip on the same entry as an AHB table write had no row in the interface.
+     - low
+     - The interface (section Where requests meet) now has that row. The AHB value stands in the master and the replicas, and the skip sends no message.
+     - Part "table write meets skip".
+   * - ECO-23
+     - The test plan, this review and the model had not been brought to release 1.1 when the review was held.
+     - low
+     - The ECO's model patch, the test plan's section Release 1.1: clip guard and this section now carry the change.
+     - A change of the documents and the model, with no test of its own beyond those above.

@@ -261,6 +261,81 @@ if {[llength $unplaced]} {
 detailed_placement
 check_placement -verbose
 
+# Give each new load the branch of its signal's buffer tree whose driver lies
+# nearest, since the tree's root alone can't drive the loads of the change
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+proc nearest_branch {inst alternatives} {
+  global block
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach name $alternatives {
+    set net [$block findNet [odb_name $name]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set place [driver_place $net]
+    if {![llength $place]} {
+      continue
+    }
+    lassign $place dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+set branched 0
+foreach cell [dict get $plan cells] {
+  set inst [$block findInst [eco_name [dict get $cell name]]]
+  dict for {pin ref} [dict get $cell pins] {
+    if {[dict exists $ref alternatives]} {
+      set net [nearest_branch $inst [dict get $ref alternatives]]
+      set iterm [$inst findITerm $pin]
+      if {$net ne "" && $net ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $net
+        incr branched
+      }
+    }
+  }
+}
+foreach flop [dict get $plan flops] {
+  set ref [dict get $flop data]
+  if {[dict exists $ref alternatives]} {
+    set inst [$block findInst [eco_name [dict get $flop name]]]
+    set net [nearest_branch $inst [dict get $ref alternatives]]
+    if {$net ne ""} {
+      [$inst findITerm D] disconnect
+      [$inst findITerm D] connect $net
+      incr branched
+    }
+  }
+}
+foreach rewire [dict get $plan rewires] {
+  set ref [dict get $rewire net]
+  if {[dict exists $ref alternatives]} {
+    set inst [$block findInst [dict get $rewire inst]]
+    set net [nearest_branch $inst [dict get $ref alternatives]]
+    if {$net ne ""} {
+      set iterm [$inst findITerm [dict get $rewire pin]]
+      $iterm disconnect
+      $iterm connect $net
+      incr branched
+    }
+  }
+}
+puts "eco apply: $branched pins moved to the nearest branch of their buffer tree"
+
 # Hold every new cell to its unit's channel
 set strays 0
 foreach inst $added {

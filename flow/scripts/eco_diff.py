@@ -564,6 +564,24 @@ def main():
 
     depth_cache = {}
 
+    # The nets of one buffer and inverter tree with the same function, so that
+    # each new load can take the branch nearest to it
+    def tree_root(net):
+        current = net
+        for _ in range(64):
+            driver = layout.driver.get(current)
+            if driver is None or driver[0] == "=":
+                return current
+            master = layout.cells[driver[0]][0]
+            if not re.match(r"^(BUF|HB|INV)", master):
+                return current
+            current = layout.cells[driver[0]][1]["A"]
+        return current
+
+    def tree_alternatives(net, value):
+        root = tree_root(net)
+        return sorted(other for other in by_value.get(value, []) if tree_root(other) == root)
+
     def layout_buffer_depth(net):
         if net in depth_cache:
             return depth_cache[net]
@@ -681,6 +699,9 @@ def main():
         found = None if reaches(net, fresh) or value in (0, MASK) else layout_net(value, hint)
         if found is not None:
             net_refs[net] = {"old": found}
+            alternatives = tree_alternatives(found, value)
+            if len(alternatives) > 1:
+                net_refs[net]["alternatives"] = alternatives
             continue
         driver = synth.driver.get(net)
         if driver is None or driver[0] == "=":
