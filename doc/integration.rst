@@ -19,6 +19,20 @@ figure in its tables is written by ``make handoff`` and copied here by
 sign-off run of the same run, which judged that same database and gave
 SIGNOFF PASS. Each table names its source again.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the clip guard (Helvite-DPD specification, section Clip
+guard) as an ECO on the layout described here. For the chip team the pins,
+the pin order and the outline are unchanged, and the register map gains two
+bits of ``ADAPT``: CLIP (bit 16, read/write) and CLIPPED (bit 24, read-only,
+cleared by a read of ``ADAPT``). The five new registers are scan flops on
+chain 8, which grows from 624 to 629 flops, and every other chain keeps its
+length. Release 1.1 is not signed off, because the gate-level simulation of
+its netlist fails (run record ``eco_clip_guard``), so its hand-off views, its
+timing models and its skew report were not built. The tables below describe
+release 1.0.
+
 Hand-off views
 --------------
 

@@ -50,7 +50,7 @@ ECO_OPENROAD = RESULTS_DIR=$(abspath $(ECO_RESULTS)) REPORTS_DIR=$(abspath $(ECO
 ECO_LIBERTY  := $(filter-out %fakeram_256x128.lib %fakeregfile_128x64.lib,$(SLOW_LIBS))
 export ECO_PREFIX
 
-.PHONY: eco-synth eco-diff eco-apply eco-route eco-final eco-flow eco-scan-sim eco-picture eco-frozen eco-frozen-check
+.PHONY: eco-synth eco-diff eco-apply eco-route eco-final eco-flow eco-scan-sim eco-picture eco-frozen eco-frozen-check eco-handoff eco-handoff-doc
 
 $(ECO_RESULTS)/1_synth.v: $(ECO_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory synth ECO_INNER=1 BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_DIR)/design.json
@@ -119,9 +119,14 @@ $(ECO_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/engine_region.txt: $(ECO_RESULTS)/
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/7_6_chains.log $(SCRIPTS)/eco_chains.tcl
 
 # Shift a pattern through every chain of the ECO's netlist
+# (not through the flow's scan-sim rule, whose prerequisite would rebuild the
+# final database of release 1.0 in the ECO's folder)
 eco-scan-sim: $(ECO_REPORTS)/scan_chains.rpt
-	$(MAKE) --no-print-directory scan-sim ECO_INNER=1 BUILD_DIR=$(ECO_BUILD) SCAN_ODB=$(ECO_RESULTS)/6_final.odb \
-	  SCAN_SIM_DIR=$(ECO_BUILD)/scan_sim
+	@mkdir -p $(ECO_BUILD)/scan_sim
+	SCAN_ODB=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_BUILD)/scan_sim/helvite_dpd_scan.v \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/scan_netlist.log $(FLOW_DIR)/scan/write_netlist.tcl
+	$(PYTHON) $(FLOW_DIR)/scan/scan_shift.py --netlist $(ECO_BUILD)/scan_sim/helvite_dpd_scan.v \
+	  --chains $(ECO_REPORTS)/scan_chains.rpt --work $(ECO_BUILD)/scan_sim --jobs $(THREADS)
 
 # The engine channel before and after the change
 $(ECO_REPORTS)/engine_before.png: $(RESULTS)/6_final.gds $(ECO_REPORTS)/engine_region.txt $(SCRIPTS)/eco_picture.py
@@ -137,6 +142,15 @@ eco-frozen: $(ECO_RESULTS)/7_1_apply.odb
 	$(ECO_FROZEN)
 eco-frozen-check: $(ECO_RESULTS)/7_1_apply.odb
 	$(ECO_FROZEN) --check
+
+# Hand-off views of the ECO's final database, each read back
+ECO_RUN ?= eco_clip_guard
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff_eco \
+	  HANDOFF_RUN=$(ECO_RUN) HANDOFF_SIGNOFF=build/signoff/eco HANDOFF_SIGNOFF_RUN=$(ECO_RUN) \
+	  HANDOFF_SKEW_REPORT=$(ECO_REPORTS)/clock_skew.rpt
+eco-handoff-doc: eco-handoff
+	$(PYTHON) $(SCRIPTS)/handoff_figures.py --update doc/integration.rst --from build/handoff_eco/figures.rst
 
 eco-synth: $(ECO_RESULTS)/1_synth.v
 eco-diff: $(ECO_OBJECTS)/eco_plan.json

@@ -40,6 +40,7 @@ uncertainty. A dash means that the stage was not reached.
    cts_cross_pairs  ac489c4  clock tree    +3.5    0.0      -        -         -       -
    signoff_eighth   ac489c4  signoff       +23.8   -        +20.6    0         0       10,088 + 11,798
    signoff_ninth    9e80214  signoff       +65.2   -        +12.1    0         0       10,102 + 11,798
+   eco_clip_guard   1c7e881  ECO signoff   +77.9   -        +14.7    0         0       10,113 + 11,798
    ===============  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
@@ -90,3 +91,10 @@ hold column gives SS. Every own check passed in it (its record).
 Run ``signoff_ninth`` read hold +3.2 ps at FF (its record); the hold column
 gives SS. Every own check passed in it, and a second checkout of the same
 commit wrote byte-identical results from synthesis to placement (its record).
+
+Run ``eco_clip_guard`` is the clip guard of release 1.1 as an ECO on the final
+database of ``signoff_ninth``, in the working build. It read hold +3.5 ps at
+FF; the hold column gives SS. Its sign-off failed in gate-level simulation
+and the checks that rest on it (its record), and its clean-checkout repeat
+was stopped before the ECO stages, after showing that the clock tree stage of
+release 1.0 does not repeat byte for byte.

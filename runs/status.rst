@@ -1,0 +1,105 @@
+Helvite-DPD status by release
+=============================
+
+This page keeps the long status lists that the README summarizes. Each figure
+names the run that made it, and each run has its record in this folder.
+
+Release 1.0
+-----------
+
+Sign-off passes and every own check passes. Run ``signoff_ninth``
+(``runs/signoff_ninth.rst``), one ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit 9e80214 with an empty build folder (68 minutes at 8
+threads), ended with exit status 0:
+
+::
+
+    SIGNOFF PASS helvite_dpd: 27 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+Setup and hold are met in both modes at SS, TT and FF (worst setup +65.2 ps
+at SS, worst hold +3.2 ps at FF), slew, capacitance and clock-pin slew are
+inside their limits, routing, DRC and LVS are clean, and ``signoff/pending`` is
+empty. The project's own checks (``make targets-check``: utilization, aspect,
+SLVT share, insertion delay and skew on the final SPEF at SS, TT and FF,
+four-state power-up, every signal net routed) all pass in the same run. The
+figures of release 1.0 in the README's target table are from that run.
+Synthesis, floorplan and placement repeat byte for byte in a second checkout
+(``runs/signoff_ninth.rst``, section Repeatability); the later stages were run once.
+
+Open in release 1.0:
+
+- Three mutant survivors stay listed; two are proved unobservable at the ports
+  by formal runs (``tb/formal``), the third (record read enable) by a written
+  argument only (Helvite-DPD test plan, section Survivor 98).
+- The post-route change does not repair setup: ``repair_timing -setup`` on a
+  routed database stopped the tool in every sequence tried
+  (``runs/eco_in_place.rst``); the change reports setup at SS, and sign-off
+  judges it.
+- Hold at FF is thin: +3.2 ps in ``func`` (to a write-data pin of the I record
+  SRAM) and +4.0 ps in ``shift``, on top of the specification's 8 ps hold
+  uncertainty. The post-route change repairs to a 5 ps margin on the flow's
+  own extraction and left +4.1 ps there; the block keeps no further margin
+  for a flat top, whose hold inside a block can read a few ps worse.
+- The setup slack depends on the netlist that synthesis happens to write:
+  two netlists of the same flow gave +23.8 and +38.5 ps (run
+  ``signoff_eighth`` and its companion) and this one +65.2 ps. Synthesis now
+  repeats exactly, so each commit gives one figure.
+
+Closed in release 1.0's flow, each with its run:
+
+- Clock trees are built by hand (``flow/scripts/cts.tcl``): sized and isolated
+  root paths, per-channel leaves, branches and a trunk of equal stage count,
+  the inferred clock gates among the leaves, and SRAM clock pins on their own
+  buffers. On the final SPEF at SS: insertion delay 332.7 ps ``clk_dsp``, 390.0
+  ``clk_dac``, 369.1 ``clk_dac_gated``, 330.2 ``clk_fr``; skew 8 to 59 ps per
+  domain; ``clk_dsp``/``clk_dac`` 62.5 ps at the flops that exchange data
+  (``runs/cts_tree.rst``, ``runs/cts_cross_pairs.rst``).
+- The ``clk_dsp``/``clk_dac`` miss of run ``signoff_seventh`` (85.7 ps): the
+  divider flops are SLVT, and the enable flop of the forwarded clock gates
+  hangs on the net of its clock path that lies between the gates and the
+  ``clk_dsp`` target (``runs/cts_cross_pairs.rst``; 66.1 ps in run
+  ``signoff_eighth``, 62.5 ps now).
+- Routability: each unit is spread over its channel in the placer's order in x
+  and, in upright stripes, over the core height (``runs/place_stripes.rst``);
+  the detailed route ends clean in five iterations.
+- Hold is repaired after global route on its parasitics, one corner and mode a
+  session (3,359 hold buffers), and after routing on the extracted SPEF read
+  back; the change then routes from the kept guides, so the clock wires stay
+  put (``runs/eco_keep_guides.rst``).
+- ``scan_en`` takes the 3 ns tester budget against both tester clocks, hold
+  included, on a planned tree; shift setup +629.7 ps at SS and hold +4.0 ps
+  at FF.
+- The outline is frozen in the settings (die 453.87 x 94.23 um), every unit is
+  kept in its own channel (negative run in CI), ``STATUS`` reads READY correctly
+  after a short reset (bench case ``reset_first``), and synthesis stops on a reset
+  behind an inferred clock gate (negative run in CI).
+- Synthesis repeats exactly (ABC on one thread, the design sorted by name
+  before renaming), so two clean checkouts of one commit give one layout.
+- Hand-off views (``make handoff``): GDS, netlists, LEF, Liberty models and
+  SPEF of run ``signoff_ninth``'s final database, with self-contained SDCs,
+  each model written in a session of its own corner; every view read back
+  with no difference (largest 0.001 ps), and ``make handoff-negative`` refuses
+  a LEF without a pin and a slack moved by 1 ps. The tables of
+  the integration guide are from them. The scan shift simulation passed on
+  the final netlist (all 16 chains).
+
+Release database
+~~~~~~~~~~~~~~~~
+
+Release 1.0 is the final database of run ``signoff_ninth`` (flow and RTL of
+commit 9e80214). On that database, ``signoff run signoff/helvite_dpd.toml
+--release`` gave
+
+::
+
+    SIGNOFF PASS helvite_dpd: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults
+
+with the release bars met and the record check passing against
+``runs/signoff.csv``, which that run's ``--record`` wrote. ``make handoff
+HANDOFF_RUN=signoff_ninth HANDOFF_SIGNOFF_RUN=signoff_ninth`` then builds the
+views for chip integration from it. Since synthesis to placement repeat byte
+for byte, a clean checkout rebuilds the same netlist and placement; the
+later stages were run once for this release.
+
