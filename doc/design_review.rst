@@ -217,7 +217,7 @@ figures of the ECO run are in its record (runs/eco_clip_guard.rst).
      - The claim that release 1.1 with ``CLIP`` at 0 behaves as release 1.0 cycle for cycle was not stated precisely. The ECO's equivalence check does not prove it, because it compares the ECO layout with the RTL of release 1.1.
      - high
      - The specification (its opening note) states the claim from ``rst_n`` on, for as long as every write to ``ADAPT`` has bit 16 at 0.
-     - Every bench case of release 1.0 passes on the copy of release 1.1 (sign-off check ``bench``). On 8,192 random patterns the ECO's logic difference (``flow/scripts/eco_diff.py``) checks that, with the change's registers at 0, every register, clock gate enable, SRAM input and output port of the netlist of release 1.1 computes the same function as in the layout of release 1.0. No formal equivalence of release 1.0 against release 1.1 with ``CLIP`` tied to 0 was run, so the claim is open.
+     - Every bench case of release 1.0 passes on the copy of release 1.1 (sign-off check ``bench``). On 16,384 patterns, half of them with the handshake address registers held to the engine's register map, the ECO's logic difference (``flow/scripts/eco_diff.py``) checks that, with the change's registers at 0, every register, clock gate enable, SRAM input and output port of the netlist of release 1.1 computes the same function as in the layout of release 1.0. No formal equivalence of release 1.0 against release 1.1 with ``CLIP`` tied to 0 was run, so the claim is open.
    * - ECO-8
      - The specification did not say what the guard's register holds outside tick 4i + 2 and while the gated clock is stopped. A skip that is not qualified by an LMS update that would be made cancels AHB table writes.
      - high

@@ -47,6 +47,11 @@ ECO_PREFIX   ?= clip_guard
 ECO_START    := $(RESULTS)/6_final.odb
 ECO_OPENROAD = RESULTS_DIR=$(abspath $(ECO_RESULTS)) REPORTS_DIR=$(abspath $(ECO_REPORTS)) \
   OBJECTS_DIR=$(abspath $(ECO_OBJECTS)) $(OPENROAD)
+# The engine's register map held in the handshake address register in half
+# of the logic difference's patterns: random patterns almost never write one
+# table entry, and the first ECO copied enables that missed such writes
+# (runs/eco_clip_guard.rst, section Diagnosis)
+ECO_DIRECTED ?= dsp_hs_addr=0x20,0x24,0x28,0x400-0x7fc/4
 ECO_LIBERTY  := $(filter-out %fakeram_256x128.lib %fakeregfile_128x64.lib,$(SLOW_LIBS))
 export ECO_PREFIX
 
@@ -56,11 +61,12 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory synth ECO_INNER=1 BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_DIR)/design.json
 
 $(ECO_OBJECTS)/diff.stamp: $(ECO_RESULTS)/1_synth.v $(RESULTS)/6_final.v FORCE
-	$(call stamp,$@,$(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(ECO_RESULTS)/1_synth.v $(SCRIPTS)/eco_diff.py,)
+	$(call stamp,$@,$(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(ECO_RESULTS)/1_synth.v $(SCRIPTS)/eco_diff.py,ECO_DIRECTED)
 $(ECO_OBJECTS)/eco_plan.json: $(ECO_OBJECTS)/diff.stamp
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	$(PYTHON) $(SCRIPTS)/eco_diff.py --frozen-synth $(RESULTS)/1_synth.v --layout $(RESULTS)/6_final.v \
 	  --synth $(ECO_RESULTS)/1_synth.v --liberty $(ECO_LIBERTY) --plan $@ --report $(ECO_REPORTS)/eco_diff.rpt \
+	  $(if $(ECO_DIRECTED),--directed $(ECO_DIRECTED)) \
 	  > $(ECO_LOGS)/7_0_diff.log 2>&1 || { tail -n 30 $(ECO_LOGS)/7_0_diff.log; exit 1; }
 	tail -n 4 $(ECO_LOGS)/7_0_diff.log
 

@@ -87,10 +87,32 @@ entries 0, 8 and 10 of table 1 (arm I, tap 1) as 0 after AHB writes::
 while the resynthesized netlist passes every run. The check of the logic
 difference found no endpoint that differs on 8,192 patterns, but those are
 random with biased stretches and seldom reach a decoded table write
-(``eng_hs_addr`` in the table range with the write and act terms). The likely
-cause is a copied net that was matched to a 1.0 net whose function differs
-only on such writes. Not done: directed patterns for the register map in the
-logic difference, and a formal check of its matches.
+(``eng_hs_addr`` in the table range with the write and act terms), so copied
+nets were matched to 1.0 nets whose function differs only on such writes
+(section Diagnosis). Not done: a formal check of the matches.
+
+Diagnosis
+---------
+
+The miss was confirmed on the netlists by holding the handshake address
+registers (``u_ahb._1156_`` to ``u_ahb._1171_``, ``dsp_hs_addr``) to engine
+register-map addresses in the patterns, with every new register at 0. The
+routed ECO then differed from release 1.0 at 11 master-entry clock-gate
+enables (``u_engine._18261_/ENA`` among them), which are the entries that
+read back 0. Holding the bus's net instead of its registers gave false
+differences (153), because the resizer's branches of the bus kept their
+random values.
+
+The logic difference now holds the same registers to the engine's register
+map (0x20, 0x24, 0x28 and 0x400 to 0x7FC) in every other one of 16,384
+patterns (``ECO_DIRECTED``), after the registers are paired on random
+patterns alone, since the directed values broke the pairing of the
+``GAIN`` and ``ADAPT`` registers. It copies 512 cells and 5 registers (517,
+so ``cells_added`` may reach 1,034) and removes 431. With the address
+registers held to the map under another seed, that netlist differs from
+release 1.0 only at the two read data registers that the change adds. Its
+layout was not finished in this session (section Clean checkout gives what
+else was not run), so every figure below is from the first layout.
 
 Figures
 -------

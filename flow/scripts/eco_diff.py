@@ -11,7 +11,7 @@ import random
 import re
 import sys
 
-WIDTH = 8192
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -316,6 +316,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--unit", default="u_engine.", help="prefix of the unit whose registers are paired")
     parser.add_argument("--hold", nargs="*", default=["scan_en=0", "scan_mode=0"])
+    parser.add_argument("--directed", nargs="*", default=[],
+                        help="BUS=VALUES, values as a,b or low-high/step, held on BUS[bit] nets in every other pattern")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="ports that only the layout drives")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--debug-merge", nargs="*", default=[])
@@ -341,6 +343,41 @@ def main():
     if missing:
         sys.exit(f"eco diff: paired registers missing from the layout: {missing[:5]}")
 
+    # Buses held to listed values in every other pattern, so that decoded
+    # addresses (a table write to one entry) are reached, which random
+    # patterns almost never do
+    directed_vectors = {}
+    for item in args.directed:
+        bus, listed = item.split("=")
+        values = []
+        for part in listed.split(","):
+            if "-" in part:
+                low, rest = part.split("-")
+                high, step = rest.split("/")
+                values += list(range(int(low, 0), int(high, 0) + 1, int(step, 0)))
+            else:
+                values.append(int(part, 0))
+        generator = random.Random(f"{SEED}:directed:{bus}")
+        picks = [generator.choice(values) for _ in range(WIDTH)]
+        # Every bit of the bus, the upper ones at 0 for the listed values
+        for bit in range(32):
+            directed = sum(1 << index for index, value in enumerate(picks) if (value >> bit) & 1)
+            mixed = random_vector(("directed", bus, bit))
+            every_other = int("01" * (WIDTH // 2), 2)
+            directed_vectors[f"{bus}[{bit}]"] = (directed & every_other) | (mixed & ~every_other & MASK)
+
+    # The bus is the output of registers: hold their stored values, so that
+    # every load of every branch of the bus sees the listed values
+    directed_states = {}
+    for flop in frozen.flops():
+        name = flop_key(frozen, flop)[2]
+        kind, _, net = name.partition(":")
+        if net in directed_vectors:
+            vector = directed_vectors[net]
+            directed_states[flop] = vector if kind == "INV" else ~vector & MASK
+    directed_vectors = {}
+    log(f"{len(directed_states)} registers held to listed values in every other pattern")
+
     constants = {}
     for item in args.hold:
         port, value = item.split("=")
@@ -349,7 +386,7 @@ def main():
     # Shared sources: the stored value of each paired register, ports and
     # macro outputs by name. Registers of one side only hold 0 where zero is
     # set, which is the reset state of the change's registers.
-    def simulators(pairs, zero):
+    def simulators(pairs, zero, directed=False):
         sims = []
         for design, side in ((layout, "old"), (synth, "new")):
             variables = {}
@@ -358,7 +395,8 @@ def main():
                 if FLOP.match(master):
                     key = pairs[name] if side == "new" and name in pairs else name
                     if name in paired:
-                        state = random_vector(("state", key))
+                        state = directed_states[key] if directed and key in directed_states \
+                            else random_vector(("state", key))
                     elif zero:
                         state = 0
                     else:
@@ -375,6 +413,7 @@ def main():
             for port, direction in design.ports.items():
                 if direction == "input" and port not in constants:
                     variables[port] = random_vector(("port", port))
+            variables.update(directed_vectors)
             sims.append(Simulator(design, variables, constants))
         return sims
 
@@ -537,8 +576,8 @@ def main():
                 del pairs[flop]
         log(f"layout register {old_flop} is kept by {keeper}; new: {', '.join(f for f in group if f != keeper)}")
 
-    # Check: with the change's registers at 0 every endpoint must agree
-    old_sim, new_sim = simulators(pairs, zero=True)
+    # Signatures of every net, with the listed bus values in half the patterns
+    old_sim, new_sim = simulators(pairs, zero=True, directed=True)
     # Signatures of every net of the layout
     log("simulating the layout")
     by_value = {}
@@ -664,13 +703,13 @@ def main():
             log(f"debug {name}: paired {check_pairs.get(flop)} own data {hash(data) % 10**8} regular {hash(flop_function(sim, design, flop, own=False)[0]) % 10**8}")
             log(f"debug {name}: clock {design.clock_source(flop)} data {hash(data) % 10**8} "
                 f"enable {hash(enable) % 10**8 if enable is not None else None} pins {design.cells[flop][1]}")
-    differ = compare(*simulators(check_pairs, zero=True))
+    differ = compare(*simulators(check_pairs, zero=True, directed=True))
     log(f"with the change's registers at 0, {len(differ)} of {len(endpoints)} endpoints differ from the layout")
     for entry in differ[:200]:
         log(f"  differs: {entry[0]} {entry[3]}/{entry[4]} (changed synthesis {entry[1]})")
     if differ:
         sys.exit("eco diff: the registers are not paired, or the change is not neutral with its registers at 0")
-    old_sim, new_sim = simulators(pairs, zero=False)
+    old_sim, new_sim = simulators(pairs, zero=False, directed=True)
     fresh = {flop for flop in synth.flops() if flop not in pairs}
     reach_memo.clear()
     changed_endpoints = compare(old_sim, new_sim, structural=True)

@@ -44,7 +44,7 @@ ECO run `eco_clip_guard` (`runs/eco_clip_guard.rst`), which is not signed off.
 | power | workload | 87.3 mW at TT (SRAMs estimated) | not run |
 | coverage, mutants | 90%; 85% and 70% | 97.8% and 97.4%; 96.7% and 90.0% | same on the copy |
 | frozen layout (1.1) | 1.0 cells in place | - | 0 moved, 443 removed and 5 clock sinks as listed exceptions |
-| cells added (1.1) | at most 1,060 | - | 567 (530 logic, 37 repair buffers) |
+| cells added (1.1) | at most twice the logic difference | - | 567 of at most 1,060 (530 logic, 37 repair buffers) |
 
 ## Status
 
@@ -58,8 +58,10 @@ ECO run `eco_clip_guard` (`runs/eco_clip_guard.rst`), which is not signed off.
   the scan shift simulation. The gate-level bench fails on the ECO netlist
   (entries of table 1 read 0 after AHB writes), so equivalence, power and IR
   fail too; `signoff/pending` lists each. The cause is traced to the logic
-  difference, which matches nets on random patterns that seldom reach a decoded
-  table write. The release run from a clean checkout, the hand-off views of
+  difference, which matched nets on random patterns that seldom reach a decoded
+  table write. It now holds the address registers to the register map in half
+  of its patterns, and its netlist then agrees with release 1.0 on such writes;
+  the layout of that netlist was not finished. The release run from a clean checkout, the hand-off views of
   1.1 and the `--release` verdict were not run.
 
 ## Releases
