@@ -69,6 +69,7 @@ signoff-release: final
 	@mkdir -p $(CHECKS_BUILD)
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(CHECKS_BUILD)/signoff.status
 	-$(MAKE) targets-check; echo $$? > $(CHECKS_BUILD)/targets.status
+	-$(MAKE) release-check; echo $$? > $(CHECKS_BUILD)/release.status
 
 ECO_CHECKS_BUILD ?= build/checks_eco
 signoff-eco: eco-final signoff-release
@@ -79,6 +80,6 @@ signoff-eco: eco-final signoff-release
 	  CHECKS_BUILD=$(ECO_CHECKS_BUILD); echo $$? > $(ECO_CHECKS_BUILD)/targets.status
 
 signoff: signoff-release signoff-eco
-	@failed=0; for file in $(CHECKS_BUILD)/signoff.status $(CHECKS_BUILD)/targets.status $(ECO_CHECKS_BUILD)/eco.status \
+	@failed=0; for file in $(CHECKS_BUILD)/signoff.status $(CHECKS_BUILD)/targets.status $(CHECKS_BUILD)/release.status $(ECO_CHECKS_BUILD)/eco.status \
 	    $(ECO_CHECKS_BUILD)/signoff.status $(ECO_CHECKS_BUILD)/targets.status; do \
 	  if [ "$$(cat $$file)" != 0 ]; then echo "signoff: $$file records a failure"; failed=1; fi; done; exit $$failed
