@@ -168,7 +168,13 @@ plan gives it (section Release 1.1: clip guard, table Parts of clip_guard).
 The ECO's run list makes that case after ``reset_first`` in the same
 simulation (``+test=reset_first +then=clip_guard``). Each sign-off check named
 below is a check of the configuration ``helvite_dpd_clip_guard``, and the
-figures of the ECO run are in its record (runs/eco_clip_guard.rst).
+figures of the ECO run are in its record (runs/eco_clip_guard.rst). In run
+``signoff_tenth`` every one of those checks passed (``SIGNOFF PASS
+helvite_dpd_clip_guard: 28 passed``), as did the scan shift simulation and
+the frozen check. The first ECO layout had failed ``gatesim``, ``equiv`` and
+``rtl`` through the failure that ECO-2 names: 11 master-entry clock gates
+kept enables that missed table writes (runs/eco_clip_guard.rst, section
+Diagnosis).
 
 .. list-table:: Risks named by the change request
    :header-rows: 1

@@ -13,25 +13,37 @@ the clocks and the resets are given in the Helvite-DPD specification, and the
 ports, budgets and registers in the Helvite-DPD interface.
 
 This guide tells you how to place, connect and time the block in a chip. Every
-figure in its tables is written by ``make handoff`` and copied here by
-``make handoff-doc``. The figures shown come from the final database of run
-``signoff_ninth``, extracted with the final stage's commands, and from the
-sign-off run of the same run, which judged that same database and gave
-SIGNOFF PASS. Each table names its source again.
+figure in its tables is written by ``make handoff`` (for release 1.1, ``make
+eco-handoff``) and copied here by ``make handoff-doc`` (``make
+eco-handoff-doc``). The figures shown are of release 1.1: they come from the
+ECO's final database of run ``signoff_tenth``, extracted with the final
+stage's commands, and from the sign-off run of the same run, which judged
+that same database and gave SIGNOFF PASS. Each table names its source again.
 
 Release 1.1
 -----------
 
 Release 1.1 adds the clip guard (Helvite-DPD specification, section Clip
-guard) as an ECO on the layout described here. For the chip team the pins,
-the pin order and the outline are unchanged, and the register map gains two
-bits of ``ADAPT``: CLIP (bit 16, read/write) and CLIPPED (bit 24, read-only,
-cleared by a read of ``ADAPT``). The five new registers are scan flops on
-chain 8, which grows from 624 to 629 flops, and every other chain keeps its
-length. Release 1.1 is not signed off, because the gate-level simulation of
-its netlist fails (run record ``eco_clip_guard``), so its hand-off views, its
-timing models and its skew report were not built. The tables below describe
-release 1.0.
+guard) as an ECO on the layout of release 1.0 (run ``signoff_ninth``). For
+the chip team:
+
+- The ports, the pins, their order and layers, and the outline are
+  unchanged (sign-off check ``frozen``: 0 changes to ports, pins, pin order
+  and outline).
+- The register map gains two bits of ``ADAPT``: CLIP (bit 16, read/write,
+  reset 0) and CLIPPED (bit 24, read-only, cleared by a read of ``ADAPT``).
+  With CLIP at 0 the block behaves as release 1.0. ``ID`` is unchanged, so
+  firmware tells the releases apart only by writing CLIP and reading it back.
+- The five new registers are scan flops on chain 8, which grows from 624 to
+  629 flops; every other chain keeps its length. With an odd length, chain 8
+  now returns the shifted pattern inverted (section Scan), so the test
+  program's length and expected polarity change for chain 8 only.
+- Every placed cell of release 1.0 stays in place; 559 cells are added and
+  431 removed in the engine's channel at the west end. Every net was routed
+  again from the kept guides.
+- The timing models, the SPEF, the netlists and the skew report below are
+  the release 1.1 views. Setup at SS is +72.5 ps (release 1.0: +65.2 ps)
+  and hold at FF +2.5 ps (+3.2 ps).
 
 Hand-off views
 --------------
@@ -101,8 +113,8 @@ Ports
 
 .. figures: ports
 
-Pins of the final database of run signoff_ninth (6_final.odb and 6_final.spef,
-sha256 8960885c6531). Offsets are in um from the west end (north and south
+Pins of the final database of run signoff_tenth (6_final.odb and 6_final.spef,
+sha256 b159b4e86636). Offsets are in um from the west end (north and south
 sides) or from the south end (east and west sides) of the outline, to the
 middle of the pin.
 
@@ -202,8 +214,8 @@ gated copy of ``clk_dac``. In scan shift every root selects ``clk_dsp``.
 .. figures: clocks
 
 Latency from the clock port to the register and SRAM clock pins, early / mean /
-late, in ps, from the final database of run signoff_ninth (6_final.odb and
-6_final.spef, sha256 8960885c6531), functional mode. The mean is the one the
+late, in ps, from the final database of run signoff_tenth (6_final.odb and
+6_final.spef, sha256 b159b4e86636), functional mode. The mean is the one the
 port budgets count from.
 
 .. table:: Insertion delay by corner
@@ -211,11 +223,11 @@ port budgets count from.
    =================  ===============  ===============  ===============  ====
    clock              SS               TT               FF               pins
    =================  ===============  ===============  ===============  ====
-   ``clk_dsp``        25 / 290 / 333   19 / 226 / 259   16 / 192 / 222   9178
-   ``clk_dac``        291 / 341 / 390  221 / 265 / 303  184 / 225 / 258  1180
-   ``clk_dac_gated``  285 / 323 / 369  214 / 243 / 279  176 / 201 / 231  70
-   ``clk_fr``         276 / 304 / 330  211 / 231 / 250  175 / 192 / 210  78
-   ``hclk``           113 / 141 / 179  84 / 105 / 133   69 / 87 / 110    136
+   ``clk_dsp``        25 / 291 / 334   19 / 226 / 260   16 / 193 / 224   9178
+   ``clk_dac``        290 / 343 / 391  220 / 266 / 304  184 / 226 / 258  1184
+   ``clk_dac_gated``  285 / 323 / 369  215 / 243 / 279  177 / 201 / 231  71
+   ``clk_fr``         276 / 304 / 331  211 / 230 / 250  175 / 192 / 210  78
+   ``hclk``           113 / 140 / 178  84 / 105 / 132   69 / 86 / 110    136
    =================  ===============  ===============  ===============  ====
 
 .. end figures
@@ -227,20 +239,20 @@ trees, so their delay from ``clk_dsp`` includes the divider and the tree.
 
 Rising edge of each forwarded clock at its pin after the rising edge of
 ``clk_dsp`` at its pin, early to late with the constraints' derates, in ps,
-from the final database of run signoff_ninth (6_final.odb and 6_final.spef,
-sha256 8960885c6531).
+from the final database of run signoff_tenth (6_final.odb and 6_final.spef,
+sha256 b159b4e86636).
 
 .. table:: Forwarded clocks
 
    ===========  =====  ==============  ==============  ==============
    clock        mode   SS              TT              FF
    ===========  =====  ==============  ==============  ==============
-   ``dac_clk``  func   255.8 to 297.0  186.0 to 215.4  148.6 to 171.3
-   ``dac_clk``  shift  204.9 to 237.5  148.3 to 171.4  118.0 to 135.8
-   ``fr_clk``   func   332.2 to 385.2  247.0 to 285.7  201.0 to 231.5
-   ``fr_clk``   shift  279.6 to 323.8  208.4 to 240.7  169.8 to 195.4
-   ``mon_clk``  func   330.2 to 382.7  249.5 to 288.6  206.0 to 237.4
-   ``mon_clk``  shift  277.6 to 321.3  210.9 to 243.6  174.8 to 201.3
+   ``dac_clk``  func   256.4 to 297.5  186.2 to 215.4  148.6 to 171.2
+   ``dac_clk``  shift  205.5 to 238.2  148.7 to 171.7  118.1 to 135.9
+   ``fr_clk``   func   332.4 to 385.4  247.0 to 285.7  200.9 to 231.5
+   ``fr_clk``   shift  279.3 to 323.5  208.0 to 240.2  169.4 to 194.9
+   ``mon_clk``  func   329.8 to 382.1  249.0 to 288.0  205.4 to 236.7
+   ``mon_clk``  shift  276.7 to 320.2  210.0 to 242.5  173.9 to 200.2
    ===========  =====  ==============  ==============  ==============
 
 .. end figures
@@ -303,16 +315,16 @@ the pins, after the forwarded clock edge that launches it at its pin. For
 ``dac_data``, how long before the next ``dac_clk`` edge each word is valid /
 how long after that edge it is held, at the pins. All in ps, with the block's
 uncertainty, from the budgets and the slack on the final database of run
-signoff_ninth (6_final.odb and 6_final.spef, sha256 8960885c6531).
+signoff_tenth (6_final.odb and 6_final.spef, sha256 b159b4e86636).
 
 .. table:: Source-synchronous windows at the pins
 
    ==========================  ===========  ============  ===========  ===========
    ports                       clock        SS            TT           FF
    ==========================  ===========  ============  ===========  ===========
-   ``fr_data``, ``fr_strobe``  ``fr_clk``   -131 to 3659  -81 to 3737  -51 to 3776
-   ``mon_data``                ``mon_clk``  -135 to 3657  -88 to 3730  -58 to 3768
-   ``dac_data``                ``dac_clk``  1434 / 185    1588 / 135   1679 / 107
+   ``fr_data``, ``fr_strobe``  ``fr_clk``   -131 to 3659  -80 to 3737  -51 to 3775
+   ``mon_data``                ``mon_clk``  -135 to 3657  -88 to 3730  -57 to 3770
+   ``dac_data``                ``dac_clk``  1434 / 182    1589 / 133   1679 / 105
    ==========================  ===========  ============  ===========  ===========
 
 .. end figures
@@ -347,7 +359,7 @@ if you don't), and load only that corner's libraries and the matching SPEF:
 
 Read this way, the netlist gives the same slack as the database with the
 project's constraints, and in functional mode the same worst slack at SS, TT
-and FF as sign-off run ``signoff_ninth`` (the *all paths* rows below). In a flat top you will have to read
+and FF as sign-off run ``signoff_tenth`` (the *all paths* rows below). In a flat top you will have to read
 the SPEF with ``-path`` set to the block's instance, and carry over the
 generated clocks on the clock generator's mux outputs, the forwarded clocks,
 the case values on ``scan_mode`` and ``scan_en`` and the exceptions, with the
@@ -356,32 +368,32 @@ instance's name in front of every pin. That was not tried here.
 .. figures: slack
 
 Worst setup / hold slack in ps against the block's own constraints, from the
-final database of run signoff_ninth (6_final.odb and 6_final.spef, sha256
-8960885c6531) (a dash: no such path in that mode).
+final database of run signoff_tenth (6_final.odb and 6_final.spef, sha256
+b159b4e86636) (a dash: no such path in that mode).
 
 .. table:: Slack by port group
 
    =========  =====  ==============  =============  =============
    ports      mode   SS              TT             FF
    =========  =====  ==============  =============  =============
-   framer     func   2058.9 / 131.4  2136.5 / 80.7  2176.5 / 50.9
-   framer     shift  6606.1 / 81.6   6679.7 / 53.0  6715.5 / 37.0
-   monitor    func   1657.1 / 135.3  1730.4 / 88.1  1768.1 / 57.5
-   monitor    shift  6602.2 / 88.0   6676.1 / 57.5  6712.2 / 37.8
-   dac        func   634.4 / 85.5    788.5 / 35.3   879.2 / 6.9
-   dac        shift  6435.8 / 142.8  6581.5 / 90.0  6669.1 / 58.3
-   ahb_in     func   1609.6 / 46.9   1844.6 / 17.0  1963.6 / 6.0
-   ahb_in     shift  6109.6 / 46.9   6344.6 / 17.0  6463.6 / 6.0
-   ahb_out    func   1594.5 / 122.7  1788.2 / 95.9  1908.4 / 67.3
-   ahb_out    shift  6094.5 / 122.7  6288.2 / 95.9  6408.4 / 67.3
-   scan_in    func   1737.7 / -      1822.4 / -     1849.9 / -
-   scan_in    shift  6534.4 / 70.9   6637.2 / 29.5  6677.1 / 17.4
-   scan_out   func   1722.6 / -      1809.0 / -     1855.1 / -
-   scan_out   shift  6605.9 / 123.8  6682.3 / 84.7  6723.8 / 60.3
-   scan_en    shift  5887.5 / 98.9   6109.1 / 41.9  6236.6 / 20.8
-   rst_n      func   1949.5 / -      1965.0 / -     1973.7 / -
-   all paths  func   65.2 / 12.1     337.6 / 8.9    469.6 / 3.2
-   all paths  shift  629.7 / 12.1    1009.1 / 8.9   1230.2 / 4.0
+   framer     func   2059.2 / 131.2  2136.7 / 80.3  2175.3 / 50.6
+   framer     shift  6605.8 / 82.0   6679.4 / 53.4  6713.5 / 37.1
+   monitor    func   1656.9 / 134.7  1730.3 / 87.7  1769.7 / 57.2
+   monitor    shift  6600.8 / 88.7   6674.9 / 58.4  6712.3 / 38.5
+   dac        func   634.5 / 82.2    788.8 / 33.0   879.5 / 4.8
+   dac        shift  6435.5 / 140.0  6581.5 / 87.6  6669.8 / 56.5
+   ahb_in     func   1627.9 / 24.1   1841.1 / 17.8  1960.8 / 6.8
+   ahb_in     shift  6127.9 / 24.1   6341.1 / 17.8  6460.8 / 6.8
+   ahb_out    func   1560.8 / 147.2  1780.7 / 97.4  1902.6 / 68.3
+   ahb_out    shift  6060.8 / 147.2  6280.7 / 97.4  6402.6 / 68.3
+   scan_in    func   1737.8 / -      1822.1 / -     1849.7 / -
+   scan_in    shift  6535.0 / 55.0   6637.9 / 30.1  6678.5 / 18.0
+   scan_out   func   1722.1 / -      1808.5 / -     1854.8 / -
+   scan_out   shift  6602.9 / 122.2  6683.0 / 83.3  6725.0 / 60.2
+   scan_en    shift  5882.7 / 81.5   6105.9 / 44.8  6234.2 / 22.9
+   rst_n      func   1949.4 / -      1965.0 / -     1973.6 / -
+   all paths  func   72.5 / 14.8     346.5 / 11.1   469.1 / 2.6
+   all paths  shift  460.8 / 14.8    923.9 / 11.1   1186.1 / 2.5
    =========  =====  ==============  =============  =============
 
 .. end figures
@@ -399,22 +411,23 @@ launching and the capturing pin. The block's budget is 80 ps.
 
 .. figures: skew
 
-The cross-clock skew report ``build/flow/reports/clock_skew.rpt`` (copied to
+The cross-clock skew report
+``build/eco/clip_guard/flow/reports/clock_skew.rpt`` (copied to
 ``clock_skew.rpt`` in the hand-off) was written with parasitics
-build/flow/results/6_final.spef.
+build/eco/clip_guard/flow/results/6_final.spef.
 
 ::
 
    corner pair                    paths  dsp_min  dsp_max  div_min  div_max   skew result
-   SS     clk_dsp/clk_dac          2158    274.1    325.8    224.0    380.3   62.5     ok
-   SS     clk_dsp/clk_dac_gated       2     92.9     92.9    125.3    125.3   32.4     ok
-   SS     clk_dsp/clk_fr            128    274.1    330.2    302.7    329.8   32.7     ok
-   TT     clk_dsp/clk_dac          2158    208.8    256.7    165.7    296.9   52.0     ok
-   TT     clk_dsp/clk_dac_gated       2     66.3     66.3     90.4     90.4   24.1     ok
-   TT     clk_dsp/clk_fr            128    208.8    252.9    231.7    249.6   24.6     ok
-   FF     clk_dsp/clk_dac          2158    174.7    220.9    134.8    253.3   46.0     ok
-   FF     clk_dsp/clk_dac_gated       2     52.5     52.5     71.8     71.8   19.3     ok
-   FF     clk_dsp/clk_fr            128    174.7    212.6    191.8    210.3   21.9     ok
+   SS     clk_dsp/clk_dac          2174    274.7    329.0    223.8    382.8   63.7     ok
+   SS     clk_dsp/clk_dac_gated       2     93.8     93.8    125.5    125.5   31.8     ok
+   SS     clk_dsp/clk_fr            128    274.7    330.8    302.2    330.2   32.3     ok
+   TT     clk_dsp/clk_dac          2174    209.3    259.5    165.3    299.0   53.4     ok
+   TT     clk_dsp/clk_dac_gated       2     67.1     67.1     90.4     90.4   23.3     ok
+   TT     clk_dsp/clk_fr            128    209.3    253.4    231.7    249.9   23.5     ok
+   FF     clk_dsp/clk_dac          2174    175.1    223.5    134.3    255.2   47.6     ok
+   FF     clk_dsp/clk_dac_gated       2     53.2     53.2     71.6     71.6   18.5     ok
+   FF     clk_dsp/clk_fr            128    175.1    213.2    191.8    209.9   20.9     ok
 
 .. end figures
 
@@ -453,18 +466,22 @@ clock (Helvite-DPD interface, section Port timing). Chain 15 holds the
 ``hclk`` flops and shifts on ``hclk``, and every other chain shifts on
 ``clk_dsp``.
 
-Every scan flop shifts through its inverting output, and every chain has an
-even length, so a chain returns its pattern uninverted after as many cycles
-as it has flops. The shift simulation (``make scan-sim
-SCAN_ODB=build/flow/results/6_final.odb``) returned the pattern from all 16
-chains of the final netlist of run ``signoff_ninth``, hold and clock buffers
-included, in Verilator with the kit's cell models, without delays. Tie ``scan_en`` and ``scan_mode`` low in functional
+Every scan flop shifts through its inverting output, so a chain of even
+length returns its pattern uninverted after as many cycles as it has flops,
+and a chain of odd length returns it inverted. In release 1.1 chain 8 has
+629 flops and returns its pattern inverted; every other chain has an even
+length (in release 1.0 chain 8 had 624). The shift simulation (``make
+eco-scan-sim`` for release 1.1, ``make scan-sim
+SCAN_ODB=build/flow/results/6_final.odb`` for release 1.0) returned the
+pattern, inverted where the length is odd, from all 16 chains of the final
+netlist of run ``signoff_tenth``, hold and clock buffers included, in
+Verilator with the kit's cell models, without delays. Tie ``scan_en`` and ``scan_mode`` low in functional
 operation.
 
 .. figures: scan
 
 Chains traced from ``scan_in`` to ``scan_out`` in the final database of run
-signoff_ninth (6_final.odb and 6_final.spef, sha256 8960885c6531): 10628 scan
+signoff_tenth (6_final.odb and 6_final.spef, sha256 b159b4e86636): 10633 scan
 flops in 16 chains. The clock is that of the first and last flop in functional
 mode.
 
@@ -481,7 +498,7 @@ mode.
    5      clk_dsp           764    ``scan_in[5]``, ``scan_out[5]``
    6      clk_dsp           764    ``scan_in[6]``, ``scan_out[6]``
    7      clk_dsp           764    ``scan_in[7]``, ``scan_out[7]``
-   8      clk_dac           624    ``scan_in[8]``, ``scan_out[8]``
+   8      clk_dac           629    ``scan_in[8]``, ``scan_out[8]``
    9      clk_dsp           764    ``scan_in[9]``, ``scan_out[9]``
    10     clk_dsp           764    ``scan_in[10]``, ``scan_out[10]``
    11     clk_dsp           764    ``scan_in[11]``, ``scan_out[11]``
@@ -504,8 +521,8 @@ was checked for drop with ideal sources on these straps.
 
 .. figures: power
 
-Power of sign-off run ``signoff_ninth`` on its workload (test=workload, mode
-func, corner TT), in mW, 87.25 mW in all. The domain of an instance is the
+Power of sign-off run ``signoff_tenth`` on its workload (test=workload, mode
+func, corner TT), in mW, 87.26 mW in all. The domain of an instance is the
 clock at its clock pins, and cells on no clock are the data path. SRAM figures
 are estimates: the Liberty of the kit's abstract SRAM models, plus the
 specification's power for each SRAM that sign-off adds.
@@ -515,13 +532,13 @@ specification's power for each SRAM that sign-off adds.
    =============================================  =====  ========  =========  =======  =====  =====
    domain                                         cells  internal  switching  leakage  added  total
    =============================================  =====  ========  =========  =======  =====  =====
-   clk_dac                                        1350   0.59      0.25       0.010    -      0.85
-   clk_dac_gated                                  80     0.00      0.00       0.001    -      0.01
-   clk_dsp                                        9983   11.49     3.64       0.058    -      15.19
+   clk_dac                                        1354   0.59      0.25       0.010    -      0.85
+   clk_dac_gated                                  81     0.00      0.00       0.001    -      0.01
+   clk_dsp                                        9983   11.49     3.65       0.058    -      15.19
    clk_fr                                         100    0.06      0.02       0.001    -      0.08
    hclk                                           156    0.05      0.02       0.001    -      0.07
    several clocks (clock generator)               3      0.00      0.00       0.000    -      0.00
-   no clock (data path, repair and hold buffers)  57419  0.85      1.33       0.184    -      2.37
+   no clock (data path, repair and hold buffers)  57542  0.86      1.34       0.184    -      2.38
    ``fakeram_256x128`` (estimate)                 8      21.52     0.04       1.031    40.0   62.59
    ``fakeregfile_128x64`` (estimate)              2      2.83      0.00       0.258    3.0    6.08
    =============================================  =====  ========  =========  =======  =====  =====
@@ -534,7 +551,7 @@ straps, so your grid may drop the rest up to the block's pins.
 
 .. figures: ir
 
-Static IR drop of sign-off run ``signoff_ninth`` at the power above. Sign-off's
+Static IR drop of sign-off run ``signoff_tenth`` at the power above. Sign-off's
 note: static, with ideal supplies: VDD over its 24 pin shapes on M8; VSS over
 its 27 pin shapes on M8.
 
@@ -570,9 +587,9 @@ What is not signed off
 
 .. figures: open
 
-Sign-off run ``signoff_ninth`` gave SIGNOFF PASS on this database: 27 checks
-passed, none failed, and these had nothing to judge: lock, frozen, antenna,
-rebuilt, levels, faults, record.
+Sign-off run ``signoff_tenth`` gave SIGNOFF PASS on this database: 28 checks
+passed, none failed, and these had nothing to judge: lock, antenna, rebuilt,
+levels, faults, record.
 
 
 .. end figures

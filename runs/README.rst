@@ -41,6 +41,9 @@ uncertainty. A dash means that the stage was not reached.
    signoff_eighth   ac489c4  signoff       +23.8   -        +20.6    0         0       10,088 + 11,798
    signoff_ninth    9e80214  signoff       +65.2   -        +12.1    0         0       10,102 + 11,798
    eco_clip_guard   1c7e881  ECO signoff   +77.9   -        +14.7    0         0       10,113 + 11,798
+   release_repeat   78b1b23  clock tree    -       -        -        -         -       -
+   eco_directed     342b85a  ECO signoff   +72.5   -        +14.8    0         0       10,113 + 11,798
+   signoff_tenth    dd64d22  signoff       +72.5   -        +14.8    0         0       10,113 + 11,798
    ===============  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
@@ -98,3 +101,20 @@ FF; the hold column gives SS. Its sign-off failed in gate-level simulation
 and the checks that rest on it (its record), and its clean-checkout repeat
 was stopped before the ECO stages, after showing that the clock tree stage of
 release 1.0 does not repeat byte for byte.
+
+Run ``release_repeat`` ran the tree stage of release 1.0 four times on its
+placement in scratch folders: two runs mirrored one instance differently
+(its record). The placement and tree stages now check their result against
+release 1.0's and run again when it differs.
+
+Run ``eco_directed`` is the second ECO layout, from the logic difference
+that holds the handshake address registers to the register map in half of
+its patterns, in the working build. It read hold +2.5 ps at FF; the hold
+column gives SS. It passed every check of the ECO's configuration but the
+five pending rows that nothing failed under any more (``runs/eco_clip_guard.rst``,
+section Second layout).
+
+Run ``signoff_tenth`` is one ``make signoff`` in a clean checkout: release
+1.0 rebuilt byte for byte (its figures are ``signoff_ninth``'s) and release
+1.1 on it, whose databases equal ``eco_directed``'s. Both configurations
+gave SIGNOFF PASS; the row gives release 1.1 (its record).

@@ -4,6 +4,58 @@ Helvite-DPD status by release
 This page keeps the long status lists that the README summarizes. Each figure
 names the run that made it, and each run has its record in this folder.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the clip guard (Helvite-DPD specification, section Clip
+guard) as an ECO on the final database of release 1.0. Run
+``signoff_tenth`` (``runs/signoff_tenth.rst``), one ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout, rebuilt release 1.0 byte for
+byte, laid the ECO on it and gave
+
+::
+
+    SIGNOFF PASS helvite_dpd_clip_guard: 28 passed; not applicable: lock,
+    antenna, rebuilt, levels, faults, record
+
+with the frozen check (every 1.0 cell in place; 431 removed cells and 5
+clock sinks as listed exceptions; 559 cells added against a goal of at most
+1,034), the scan shift simulation through all 16 chains, and every own
+check of the project on the ECO's database. On the same database ``signoff run
+signoff/helvite_dpd_clip_guard.toml --release`` gave ``SIGNOFF PASS
+helvite_dpd_clip_guard: 29 passed`` with the release bars met, and ``make
+eco-handoff`` built the views of 1.1 and read each back with no difference.
+
+Closed for release 1.1, each with its run:
+
+- The function: ``ADAPT.CLIP`` and ``ADAPT.CLIPPED`` as an RTL patch on the
+  frozen RTL, the model and bench patches, and the bench case
+  ``clip_guard``; every case of 1.0 passes on the copy, with the workload at
+  8 samples per arm per cycle and 10.0 ns loop latency (sign-off check
+  ``bench``).
+- The logic difference copies only what changed (512 cells, 5 registers,
+  944 rewired pins) and holds the handshake address registers to the
+  register map in half of its patterns, after the first layout's 11 wrong
+  clock-gate enables (``runs/eco_clip_guard.rst``, section Diagnosis).
+- The layout: 0 DRC markers from the route of kept guides, slew and hold
+  repaired on the touched nets at FF, TT and SS, setup +72.5 ps at SS and
+  hold +2.5 ps at FF; gate-level simulation, equivalence with the netlist
+  and with the RTL of 1.1, power and IR pass.
+
+Open in release 1.1:
+
+- Hold at FF is +2.5 ps in ``shift`` and +2.6 ps in ``func``, thinner than
+  1.0's +3.2 ps.
+- No formal proof that release 1.1 with ``CLIP`` at 0 equals release 1.0
+  (Helvite-DPD design review, ECO-7); it rests on every 1.0 case passing on
+  the copy and the logic difference's simulation check.
+- The review rows left open there: a flag that stays set after ``CLIP`` is
+  cleared (ECO-6), ``ahb_hresetn`` during an ``ADAPT`` read (ECO-10), no
+  mutant drawn on the guard's compare (ECO-14), the four-state start-up of
+  the guard's register (ECO-15) and the loop latency with ``CLIP`` at 1
+  (ECO-19).
+- The three mutant survivors of release 1.0 survive on the copy too.
+
 Release 1.0
 -----------
 
@@ -99,7 +151,8 @@ commit 9e80214). On that database, ``signoff run signoff/helvite_dpd.toml
 with the release bars met and the record check passing against
 ``runs/signoff.csv``, which that run's ``--record`` wrote. ``make handoff
 HANDOFF_RUN=signoff_ninth HANDOFF_SIGNOFF_RUN=signoff_ninth`` then builds the
-views for chip integration from it. Since synthesis to placement repeat byte
-for byte, a clean checkout rebuilds the same netlist and placement; the
-later stages were run once for this release.
+views for chip integration from it. Run ``signoff_tenth`` rebuilt it byte
+for byte from a clean checkout (every stage database equal), after the
+placement and tree stages learned to run again when the tool's mirroring
+breaks a tie the other way (``runs/release_repeat.rst``).
 

@@ -13,63 +13,63 @@ The block `helvite_dpd` is one flat level in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with on-block divide-by-2 and divide-by-4 clocks, a 5:1 strip outline
 and full scan.
 
-![Routed layout of run signoff_ninth](runs/signoff_ninth.png)
+![Routed layout of release 1.1, run signoff_tenth](runs/signoff_tenth.png)
 
-The picture is the GDS of release 1.0 (run `signoff_ninth`, commit 9e80214;
-M2 blue, M3 red, M4 green, M5 orange; the SRAMs have no layout in the kit's
-views and show blank; engine at the west end, AHB slave at the east end).
+The picture is the GDS of release 1.1 (run `signoff_tenth`, the ECO's final
+database; M2 blue, M3 red, M4 green, M5 orange; the SRAMs have no layout in
+the kit's views and show blank; engine at the west end, AHB slave at the east
+end). The change sits in the engine's channel (`runs/eco_clip_guard.rst`).
 
 ## Targets
 
-Release 1.0 is signed off. Release 1.1 adds the clip guard (`ADAPT.CLIP` and
-`ADAPT.CLIPPED`) as an ECO on the layout of 1.0; its figures come from the
-ECO run `eco_clip_guard` (`runs/eco_clip_guard.rst`), which is not signed off.
+Release 1.0 and release 1.1 are signed off. Release 1.1 adds the clip guard
+(`ADAPT.CLIP` and `ADAPT.CLIPPED`) as an ECO on the layout of 1.0. Both
+columns come from one `make signoff` in a clean checkout of commit dd64d22,
+run `signoff_tenth` (`runs/signoff_tenth.rst`), which rebuilt release 1.0
+byte for byte (the database of run `signoff_ninth`) and the ECO on it.
 
-| target | limit | 1.0 (signoff_ninth) | 1.1 (eco_clip_guard) |
+| target | limit | 1.0 (signoff_ninth, signoff_tenth) | 1.1 (signoff_tenth) |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup +65.2 ps func, +629.7 ps shift | +77.9 ps func, +549.3 ps shift |
-| hold | 0 with 8 ps uncertainty, every corner | +3.2 ps func, +4.0 ps shift at FF | +3.5 ps func, +3.6 ps shift at FF |
-| throughput | 8 samples per arm per cycle | 8.00 (RTL bench) | 8.00 (RTL bench of the copy) |
+| clock | 1.0 GHz at SS | setup +65.2 ps func, +629.7 ps shift | +72.5 ps func, +460.8 ps shift |
+| hold | 0 with 8 ps uncertainty, every corner | +3.2 ps func, +4.0 ps shift at FF | +2.6 ps func, +2.5 ps shift at FF |
+| throughput | 8 samples per arm per cycle | 8.00 (RTL bench) | 8.00 (RTL bench of 1.1) |
 | loop latency | at most 18 ns | 10.0 ns | 10.0 ns |
-| function on the layout | gate-level bench passes | pass | fails: table 1 entries read 0 |
-| size | about 50,000 cells | 56,871 logic cells, 69,091 placed | 56,629 logic cells, 69,215 placed |
-| outline | 5:1, die at most 42,770 um2 | 453.87 x 94.23 um (42,768 um2) | unchanged |
+| function on the layout | gate-level bench passes | pass | pass, with the `clip_guard` case |
+| size | about 50,000 cells | 56,871 logic cells, 69,091 placed | 56,629 logic cells, 69,219 placed |
+| outline | 5:1, die at most 42,770 um2 | 453.87 x 94.23 um (42,768 um2) | unchanged, pins unchanged |
 | utilization | 52 +- 3% | 54.63% | 54.65% |
-| SLVT share | at most 35% | 18.37% | not measured |
-| skew, insertion delay | 80 ps; 350 ps, 420 ps through a divider | 8.2 to 58.6 ps; 332.7 to 390.0 ps at SS | not measured |
-| clock-pin slew | 60 ps at TT | 47.4 ps | 47.5 ps |
-| signal slew, capacitance | 0.32 ns, 23.04 fF | 0.280 ns, 14.3 fF | electrical check passes |
-| static IR | 2% per rail | 0.85% | not run (workload fails on the netlist) |
+| SLVT share | at most 35% | 18.37% | 18.31% |
+| skew, insertion delay | 80 ps; 350 ps, 420 ps through a divider | 8.2 to 58.6 ps, 62.5 across; 330.2 to 390.0 ps at SS | 8.8 to 59.0 ps, 63.7 across; 330.5 to 391.4 ps at SS |
+| clock-pin slew | 60 ps at TT | 47.4 ps | 47.3 ps |
+| signal slew, capacitance | 0.32 ns, 23.04 fF | 0.280 ns, 14.3 fF | 0.280 ns, 14.2 fF |
+| static IR | 2% per rail | 0.85% | 0.85% |
 | routing, DRC, LVS | clean | 0 violations, pass, pass | 0 violations, pass, pass |
-| power | workload | 87.3 mW at TT (SRAMs estimated) | not run |
-| coverage, mutants | 90%; 85% and 70% | 97.8% and 97.4%; 96.7% and 90.0% | same on the copy |
-| frozen layout (1.1) | 1.0 cells in place | - | 0 moved, 443 removed and 5 clock sinks as listed exceptions |
-| cells added (1.1) | at most twice the logic difference | - | 567 of at most 1,060 (530 logic, 37 repair buffers) |
+| power | workload | 87.3 mW at TT (SRAMs estimated) | 87.3 mW at TT |
+| coverage, mutants | 90%; 85% and 70% | 97.8% and 97.4%; 96.7% and 90.0% | 97.8% and 97.4%; 96.7% and 90.0% (RTL of 1.1) |
+| frozen layout (1.1) | every 1.0 cell in place | - | 0 moved; 431 removed and 5 clock sinks as listed exceptions |
+| cells added (1.1) | at most twice the logic difference | - | 559 of at most 1,034 (517 logic, 42 repair buffers) |
 
 ## Status
 
-- Release 1.0 is signed off: `SIGNOFF PASS helvite_dpd: 27 passed`, every own
-  check passed, release bars met (`runs/status.rst`, `runs/signoff_ninth.rst`).
-  Open in it: three mutant survivors, no setup repair after routing, thin hold
-  at FF, and a clock tree stage that does not repeat byte for byte (a clean
-  checkout mirrored one instance fewer, `runs/eco_clip_guard.rst`).
-- Release 1.1 is open. Its RTL, model, bench case and documents are in, and
-  the ECO layout is placed, routed clean and meets timing, the frozen check and
-  the scan shift simulation. The gate-level bench fails on the ECO netlist
-  (entries of table 1 read 0 after AHB writes), so equivalence, power and IR
-  fail too; `signoff/pending` lists each. The cause is traced to the logic
-  difference, which matched nets on random patterns that seldom reach a decoded
-  table write. It now holds the address registers to the register map in half
-  of its patterns, and its netlist then agrees with release 1.0 on such writes;
-  the layout of that netlist was not finished. The release run from a clean checkout, the hand-off views of
-  1.1 and the `--release` verdict were not run.
+- Release 1.0 is signed off (`SIGNOFF PASS helvite_dpd: 27 passed`, release
+  run 28 passed). Run `signoff_tenth` rebuilt it byte for byte from a clean
+  checkout: the placement and tree stages check their result against release
+  1.0's stage list and run again, up to six times, when a tie in the tool's
+  mirroring falls the other way (`runs/release_repeat.rst`).
+- Release 1.1 is signed off: `SIGNOFF PASS helvite_dpd_clip_guard: 28
+  passed` in run `signoff_tenth` and 29 passed in its release run, with the frozen check, the scan shift simulation and every
+  own check passing, and its hand-off views read back
+  (`runs/eco_clip_guard.rst`, `doc/integration.rst`).
+- Open: three mutant survivors (both releases), hold at FF of +2.5 ps in
+  1.1, no formal proof that 1.1 with `CLIP` at 0 equals 1.0 (design review
+  ECO-7), and the review rows listed open (`runs/status.rst`).
 
 ## Releases
 
 | release | tag | commit | database |
 |---|---|---|---|
-| 1.0 | `v1.0` | d4eab16 (flow and RTL of 9e80214) | final database of run `signoff_ninth` |
-| 1.1 | not tagged | - | not released |
+| 1.0 | `v1.0` | d4eab16 (flow and RTL of 9e80214) | final database of run `signoff_ninth` (6_final.odb sha256 8960885c6531) |
+| 1.1 | `v1.1` | the commit that `v1.1` tags (flow of dd64d22; later commits change documents only) | ECO final database of run `signoff_tenth` (6_final.odb sha256 b159b4e86636) |
 
 ## Tools
 
@@ -92,11 +92,15 @@ ci-flow`), in about 20 minutes.
 
 - `make signoff` rebuilds release 1.0 to GDS, the ECO on it
   (`eco/clip_guard/`, applied to a copy under `build/eco/clip_guard/`), runs
-  `signoff run` on both configurations and the project's own checks
-  (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). It takes hours.
+  `signoff run` on both configurations, the project's own checks and
+  `make release-check`, which compares every stage database of 1.0 with
+  release 1.0's list (`flow/release_1_0.sha256`); `SIGNOFF_FLAGS=--record`
+  renews `runs/signoff.csv`. It took 145 minutes at 8 threads (run
+  `signoff_tenth`).
 - ECO stages: `make eco-copy`, `eco-synth`, `eco-diff`, `eco-apply`,
   `eco-route`, `eco-final`, `eco-scan-sim`, `eco-picture`, `eco-frozen`
-  (renews the configuration's exceptions) and `eco-handoff`.
+  (renews the configuration's exceptions), `eco-handoff` (views of 1.1,
+  read back; `ECO_RUN` names the run) and `eco-handoff-doc`.
 - Release 1.0 stages: `make synth`, `floorplan`, `pdn`, `scan`,
   `global_place`, `place`, `cts`, `global_route`, `hold`, `detail_route`,
   `eco`, `final`, `targets-check`, `scan-sim` and `handoff`. Every stage
