@@ -258,7 +258,7 @@ Diagnosis).
      - A skip done as an update of sign 0 would write the unchanged value and send an identical message, which no port shows, so mutants of the new logic need a check of their own.
      - low
      - None yet.
-     - Sign-off's mutant draw on the copy put one mutant on logic that release 1.0 lacks, and the bench caught it. No mutant lay in the guard's compare or in ``CLIPPED``. Open, until a draw with another seed or an assertion inside the design covers them.
+     - Sign-off's mutant draw on the copy put one mutant on logic that release 1.0 lacks, and the bench caught it. Four draws with other seeds (runs/mutants_seeds.rst) put three more on it (the guard's compare stuck at 1, ``lms_skip`` stuck at 1, ``lms_due`` inverted), and the benches caught all three. No drawn mutant has yet lain in ``CLIPPED``'s register, so that part stays open.
    * - ECO-15
      - ``rst_n`` in mid-traffic, and the four-state start-up of the guard's register, which has no reset.
      - low

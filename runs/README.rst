@@ -44,6 +44,7 @@ uncertainty. A dash means that the stage was not reached.
    release_repeat   78b1b23  clock tree    -       -        -        -         -       -
    eco_directed     342b85a  ECO signoff   +72.5   -        +14.8    0         0       10,113 + 11,798
    signoff_tenth    dd64d22  signoff       +72.5   -        +14.8    0         0       10,113 + 11,798
+   mutants_seeds    ca4f0b7  testbench     -       -        -        -         -       -
    ===============  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
@@ -118,3 +119,7 @@ Run ``signoff_tenth`` is one ``make signoff`` in a clean checkout: release
 1.0 rebuilt byte for byte (its figures are ``signoff_ninth``'s) and release
 1.1 on it, whose databases equal ``eco_directed``'s. Both configurations
 gave SIGNOFF PASS; the row gives release 1.1 (its record).
+
+Run ``mutants_seeds`` drew mutants on release 1.1 with four other seeds:
+every mutant on the clip guard's logic was caught, 17 others survived, and
+one draw fell below the bar (its record).

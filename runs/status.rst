@@ -55,6 +55,10 @@ Open in release 1.1:
   the guard's register (ECO-15) and the loop latency with ``CLIP`` at 1
   (ECO-19).
 - The three mutant survivors of release 1.0 survive on the copy too.
+- Four more mutant draws (seeds 11 to 14, ``runs/mutants_seeds.rst``)
+  caught all three mutants that fell on the clip guard's logic, but left 17
+  survivors elsewhere, and the draw of seed 13 reaches only 83.3% of the
+  ``all`` draw's 85% bar. Each survivor needs a better test.
 
 Release 1.0
 -----------

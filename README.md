@@ -60,7 +60,8 @@ byte for byte (the database of run `signoff_ninth`) and the ECO on it.
   passed` in run `signoff_tenth` and 29 passed in its release run, with the frozen check, the scan shift simulation and every
   own check passing, and its hand-off views read back
   (`runs/eco_clip_guard.rst`, `doc/integration.rst`).
-- Open: three mutant survivors (both releases), hold at FF of +2.5 ps in
+- Open: three mutant survivors (both releases) and 17 more in four draws with
+  other seeds, one draw below its bar (`runs/mutants_seeds.rst`), hold at FF of +2.5 ps in
   1.1, no formal proof that 1.1 with `CLIP` at 0 equals 1.0 (design review
   ECO-7), and the review rows listed open (`runs/status.rst`).
 
