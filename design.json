@@ -74,7 +74,7 @@
       "+test=dr4_delay",
       "+test=dr6_slots",
       "+test=load_errors",
-      "+test=reset_first"
+      "+test=reset_first +then=clip_guard"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,11 @@ ADDR_DELAY = 0x0024
 ADDR_GAIN = 0x0028
 ID_VALUE = 0x48440001
 
+# ADAPT clip guard bits
+ADAPT_CLIP = 1 << 16
+ADAPT_CLIPPED = 1 << 24
+MONITOR_FULL_SCALE = 4095
+
 # expected responses
 RESP_OKAY = 0
 RESP_ERROR = 1
@@ -47,6 +52,10 @@ def sign(value):
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def sign_unknown(monitor, target):
+    return monitor == MONITOR_FULL_SCALE and target > MONITOR_FULL_SCALE
 
 
 def clamp(value, low, high):
@@ -234,6 +243,7 @@ class Model:
         self.framer_words = []
         self.monitor = []
         self.updates = []
+        self.decisions = []
 
     def hreset_edges(self):
         edges = set()
@@ -365,6 +375,8 @@ class Model:
         adapt_enable = 0
         adapt_mu = 0
         adapt_pos = 0
+        adapt_clip = 0
+        clipped = 0
         delay = 2
         gain = 0
         fill = 0
@@ -424,6 +436,7 @@ class Model:
                     op.rdata = ctrl_load
                 elif addr == ADDR_ADAPT:
                     op.rdata = adapt_enable | (adapt_mu << 4) | (adapt_pos << 8)
+                    op.rdata |= (ADAPT_CLIP if adapt_clip else 0) | (ADAPT_CLIPPED if clipped else 0)
                 elif addr == ADDR_DELAY:
                     op.rdata = delay
                 elif addr == ADDR_GAIN:
@@ -438,6 +451,10 @@ class Model:
                         key = ((addr >> 12) & 7, (addr >> 4) & 0xFF)
                         op.rdata = (self.sram.get(key, 0) >> (32 * ((addr >> 2) & 3))) & 0xFFFFFFFF
                 op.rdata_valid = True
+
+            # clear CLIPPED on a read of ADAPT, before a skip at this tick sets it again
+            if any(not op.write and op.addr == ADDR_ADAPT for op in landings_now):
+                clipped = 0
 
             # a table write that lands on an AHB slot is written at that edge
             for op in landings_now:
@@ -459,7 +476,16 @@ class Model:
                 if tick % 4 == 0 and tick >= 4:
                     i = tick // 4 - 1
                     sample = samples.pop(i, None)
-                    if sample is not None and not sample["cancelled"]:
+                    made = sample is not None and not sample["cancelled"]
+
+                    # skip an update of unknown sign, with CLIP as it stood before this tick
+                    if made:
+                        skip = adapt_clip and sign_unknown(sample["monitor"], sample["target"])
+                        self.decisions.append((index, i, tick, sample["monitor"], sample["target"], not skip))
+                        if skip:
+                            made = False
+                            clipped = 1
+                    if made:
                         mu = 1 << adapt_mu
                         step = sign(sample["error"])
                         for arm in range(2):
@@ -583,6 +609,7 @@ class Model:
                     ctrl_load = data & 1
                 elif addr == ADDR_ADAPT:
                     adapt_enable, adapt_mu, adapt_pos = data & 1, (data >> 4) & 3, (data >> 8) & 31
+                    adapt_clip = (data >> 16) & 1
                 elif addr == ADDR_DELAY:
                     delay = data & 0x7F
                 elif addr == ADDR_GAIN:
