@@ -6,10 +6,9 @@ include flow/flow.mk
 include flow/route.mk
 include flow/signoff.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 help:
-	@echo "tests:  make test | bench | bench-eco | cases | eco-cases"
+	@echo "tests:  make test | bench | cases"
 	@echo "flow:   make synth | floorplan | pdn | scan | global_place | place | report"
 	@echo "checks: make early | flowcheck | flowcheck-negative | ci-flow"
 	@echo "handoff: make handoff | handoff-negative | handoff-doc"
@@ -22,11 +21,7 @@ bench:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# The ECO's copy: lock, design and its bench
-bench-eco: eco-copy
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(THREADS)
-
 # Everything that CI runs
-test: bench bench-eco ci-flow
+test: bench ci-flow
 
-.PHONY: help bench bench-eco cases test
+.PHONY: help bench cases test

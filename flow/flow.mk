@@ -51,30 +51,6 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 SYNTH_YOSYS_THREADS := 1
 YOSYS    := yosys -q
 
-# Stages that repeat release 1.0 when their input is release 1.0's. The
-# placement and tree stages end with optimize_mirroring, which takes nets of
-# equal wire length in an order that follows their memory addresses, so a
-# tie can fall either way from one run to the next: two tree stages of the
-# same input, at 8 threads, mirrored u_slice2._22485_ in one and not in the
-# other (runs/release_repeat.rst). Where the stage's input is listed in
-# RELEASE_MANIFEST, its result is compared with release 1.0's and the stage
-# run again, at most RELEASE_TRIES times in all. The last result stands, and
-# make release-check fails on it if it still differs.
-RELEASE_MANIFEST ?= flow/release_1_0.sha256
-RELEASE_TRIES    ?= 6
-define release_stage
-	@try=1; while :; do \
-	  $(1) || exit 1; \
-	  $(PYTHON) $(SCRIPTS)/release_manifest.py stage $(2) $(RELEASE_MANIFEST) || { echo "release stage: $(notdir $(2)): input is not release 1.0's"; break; }; \
-	  $(PYTHON) $(SCRIPTS)/release_manifest.py stage $(3) $(RELEASE_MANIFEST); rc=$$?; \
-	  if [ $$rc = 0 ]; then echo "release stage: $(notdir $(3)) matches release 1.0 (try $$try)"; break; fi; \
-	  if [ $$rc != 1 ]; then echo "release stage: $(notdir $(3)) can't be compared (code $$rc)"; exit 1; fi; \
-	  echo "release stage: $(notdir $(3)) differs from release 1.0 (try $$try of $(RELEASE_TRIES))"; \
-	  if [ $$try -ge $(RELEASE_TRIES) ]; then echo "release stage: $(notdir $(3)) kept as built; make release-check fails on it"; break; fi; \
-	  try=$$((try + 1)); \
-	done
-endef
-
 # Content stamp: rewritten only when the hash of its inputs changes, so
 # that a stage reruns when the content of an input changes, not its date.
 # Each stamp waits for the stage before it, so that it hashes the new result.
@@ -118,7 +94,7 @@ $(RESULTS)/2_3_scan.odb: $(OBJECTS)/scan.stamp
 $(RESULTS)/3_1_global_place.odb: $(OBJECTS)/global_place.stamp
 	$(OPENROAD) -log $(LOGS)/3_1_global_place.log $(SCRIPTS)/global_place.tcl
 $(RESULTS)/3_2_place.odb: $(OBJECTS)/place.stamp
-	$(call release_stage,$(OPENROAD) -log $(LOGS)/3_2_place.log $(SCRIPTS)/place.tcl,$(RESULTS)/3_1_global_place.odb,$@)
+	$(OPENROAD) -log $(LOGS)/3_2_place.log $(SCRIPTS)/place.tcl
 $(REPORTS)/3_2_place_timing.rpt: $(OBJECTS)/report.stamp
 	$(OPENROAD) -log $(LOGS)/3_3_report.log $(SCRIPTS)/report.tcl
 

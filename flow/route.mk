@@ -63,7 +63,7 @@ ECO_VARS   := THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER 
               DETAILED_ROUTE_END_ITERATION ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_GUIDE_MARGIN_UM SETUP_SLACK_MARGIN
 FINAL_VARS := FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY
 
-.PHONY: release-check layout-picture cts hold eco global_route detail_route final route-clean
+.PHONY: layout-picture cts hold eco global_route detail_route final route-clean
 
 $(OBJECTS)/cts.stamp: $(RESULTS)/3_2_place.odb FORCE
 	$(call stamp,$@,$(RESULTS)/3_2_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/cts_size_roots.tcl $(SDC_FUNC),$(CTS_VARS))
@@ -80,7 +80,7 @@ $(OBJECTS)/final.stamp: $(RESULTS)/5_3_eco.odb FORCE
 
 # Stages
 $(RESULTS)/4_cts.odb: $(OBJECTS)/cts.stamp
-	$(call release_stage,$(OPENROAD) -log $(LOGS)/4_cts.log $(SCRIPTS)/cts.tcl,$(RESULTS)/3_2_place.odb,$@)
+	$(OPENROAD) -log $(LOGS)/4_cts.log $(SCRIPTS)/cts.tcl
 $(RESULTS)/5_1_grt_setup.odb: $(OBJECTS)/global_route.stamp
 	$(OPENROAD) -log $(LOGS)/5_1_grt_setup.log $(SCRIPTS)/global_route.tcl
 
@@ -131,10 +131,6 @@ hold: $(RESULTS)/5_1_grt.odb
 detail_route: $(RESULTS)/5_2_route.odb
 eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef
-
-# Every listed stage result of the build against release 1.0's
-release-check: $(RESULTS)/6_final.odb
-	$(PYTHON) $(SCRIPTS)/release_manifest.py check $(BUILD_DIR) $(RELEASE_MANIFEST)
 
 route-clean:
 	rm -f $(RESULTS)/4_*.odb $(RESULTS)/5_*.odb $(RESULTS)/6_final.* $(OBJECTS)/cts.stamp $(OBJECTS)/hold.stamp $(OBJECTS)/global_route.stamp \

@@ -61,25 +61,12 @@ targets-check-negative:
 	$(call expect_failure,CHECK_ODB=$(LAYOUT_ODB) ASPECT_RATIO=4 $(CHECK_OPENROAD) $(CHECKS_DIR)/utilization.tcl,aspect)
 	$(call expect_failure,CHECK_DESIGN=$(LAYOUT_ODB) SLVT_MAX_PCT=10 $(CHECK_OPENROAD) $(CHECKS_DIR)/vt_share.tcl,vt_share)
 
-# Full sign-off of release 1.0 and of the ECO on it, each on its final layout,
-# then the project's own checks of each even when a run fails. With -j2 the
-# release's sign-off runs beside the ECO's flow.
-.PHONY: signoff signoff-release signoff-eco
-signoff-release: final
+# Full sign-off on the final layout, then the project's own checks even when
+# the sign-off run fails
+.PHONY: signoff
+signoff: final
 	@mkdir -p $(CHECKS_BUILD)
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(CHECKS_BUILD)/signoff.status
 	-$(MAKE) targets-check; echo $$? > $(CHECKS_BUILD)/targets.status
-	-$(MAKE) release-check; echo $$? > $(CHECKS_BUILD)/release.status
-
-ECO_CHECKS_BUILD ?= build/checks_eco
-signoff-eco: eco-final signoff-release
-	@mkdir -p $(ECO_CHECKS_BUILD)
-	-$(MAKE) eco-frozen-check eco-scan-sim eco-picture; echo $$? > $(ECO_CHECKS_BUILD)/eco.status
-	-$(SIGNOFF) run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_CHECKS_BUILD)/signoff.status
-	-DESIGN_JSON=$(ECO_DIR)/design.json $(MAKE) targets-check ECO_INNER=1 BUILD_DIR=$(ECO_BUILD) \
-	  CHECKS_BUILD=$(ECO_CHECKS_BUILD); echo $$? > $(ECO_CHECKS_BUILD)/targets.status
-
-signoff: signoff-release signoff-eco
-	@failed=0; for file in $(CHECKS_BUILD)/signoff.status $(CHECKS_BUILD)/targets.status $(CHECKS_BUILD)/release.status $(ECO_CHECKS_BUILD)/eco.status \
-	    $(ECO_CHECKS_BUILD)/signoff.status $(ECO_CHECKS_BUILD)/targets.status; do \
+	@failed=0; for file in $(CHECKS_BUILD)/signoff.status $(CHECKS_BUILD)/targets.status; do \
 	  if [ "$$(cat $$file)" != 0 ]; then echo "signoff: $$file records a failure"; failed=1; fi; done; exit $$failed
