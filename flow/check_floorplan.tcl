@@ -37,9 +37,9 @@ set frozen_die [lmap value $::env(DIE_AREA) {expr {round($value * $dbu)}}]
 set frozen_core [lmap value $::env(CORE_AREA) {expr {round($value * $dbu)}}]
 check {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq $frozen_die && [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] eq $frozen_core} \
   [format "die %.2f x %.2f um and core as frozen (die %s, core %s)" [um [$die dx]] [um [$die dy]] $::env(DIE_AREA) $::env(CORE_AREA)]
-set ratio [expr {$core_width / $core_height}]
+set ratio [expr {double([$die dx]) / [$die dy]}]
 check {abs($ratio - $::env(ASPECT_RATIO)) < 0.01 * $::env(ASPECT_RATIO)} \
-  [format "core %.2f x %.2f um is %.3f:1 (%s:1)" $core_width $core_height $ratio $::env(ASPECT_RATIO)]
+  [format "die %.2f x %.2f um is %.3f:1 (%s:1 within 1%%)" [um [$die dx]] [um [$die dy]] $ratio $::env(ASPECT_RATIO)]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -40,10 +40,10 @@ MIN_BUF_CELL     ?= BUFx2_ASAP7_75t_L A Y
 KEEP_UNITS       ?= dpd_reset_copy dpd_clkgen dpd_ingress dpd_load dpd_slice dpd_engine dpd_ahb
 
 # Floorplan
-# The outline is frozen at RTL freeze: a 5:1 core sized for 52% utilization of
-# the frozen netlist, with a 2.16 um margin on every side
-DIE_AREA         ?= 0 0 453.87 94.23
-CORE_AREA        ?= 2.16 2.16 451.71 92.07
+# The outline: a 5:1 die of at most 42,770 um2 (the area frozen at RTL
+# freeze), 327 rows high, with a 2.16 um margin on every side of the core
+DIE_AREA         ?= 0 0 461.808 92.61
+CORE_AREA        ?= 2.16 2.16 459.648 90.45
 CORE_UTILIZATION ?= 52
 ASPECT_RATIO     ?= 5
 MACRO_HALO_X     ?= 1.08

@@ -102,7 +102,14 @@ min = 8.0
 figure = "bench_loop_latency_ns"         # 'FIGURE loop_latency_ns N': monitor sample at the port to its updated table entry
 max = 18.0
 
-# Outline frozen at RTL freeze: die 453.87 x 94.23 um, core 449.55 x 89.91 um (5:1, 52% utilization at placement)
+# Outline frozen at RTL freeze: at most 42,770 um2. The outline that the neighbours set is the die, so the
+# die is 5:1 (within 1%); utilization is 52% at placement.
 [[goal]]
 figure = "die_area_um2"
 max = 42770.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.95
+max = 5.05

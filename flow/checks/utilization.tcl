@@ -1,4 +1,5 @@
-# Utilization and outline aspect
+# Utilization of the core and aspect of the die, the outline that the
+# neighbours see
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -23,8 +24,11 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-if {$width <= 0 || $height <= 0} {
-  puts "utilization: FAIL, the database has no core area"
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+if {$width <= 0 || $height <= 0 || $die_width <= 0 || $die_height <= 0} {
+  puts "utilization: FAIL, the database has no core or die area"
   exit 1
 }
 
@@ -47,7 +51,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cells + $taps + $macros) / ($width * $height)}]
-set ratio [expr {$width / $height}]
+set ratio [expr {$die_width / $die_height}]
+puts [format "  die %.2f x %.2f um" $die_width $die_height]
 puts [format "  core %.2f x %.2f um, cells %.1f um2, taps %.1f um2, macros %.1f um2, %d fill cells left out" \
   $width $height $cells $taps $macros $fill]
 
@@ -56,7 +61,7 @@ set ok [expr {abs($utilization - $target) <= $tolerance}]
 puts [format "  %-4s  utilization %.2f%%, target %s%% +- %s" [expr {$ok ? "ok" : "FAIL"}] $utilization $target $tolerance]
 incr failures [expr {!$ok}]
 set ok [expr {abs($ratio - $aspect) <= $aspect * $aspect_tolerance / 100.0}]
-puts [format "  %-4s  aspect %.3f:1, target %s:1 +- %s%%" [expr {$ok ? "ok" : "FAIL"}] $ratio $aspect $aspect_tolerance]
+puts [format "  %-4s  die aspect %.3f:1, target %s:1 +- %s%%" [expr {$ok ? "ok" : "FAIL"}] $ratio $aspect $aspect_tolerance]
 incr failures [expr {!$ok}]
 
 if {$failures} {
