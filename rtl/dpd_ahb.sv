@@ -55,6 +55,20 @@ module dpd_ahb #(
 
   assign reset = ~ahb_hresetn;
 
+  // The slave's view of the lane reset. hclk_rst_n is asserted at once by
+  // rst_n and released at an hclk edge; this synchronizer makes its assertion
+  // change only at hclk edges too. Its first flop is the only reader of
+  // hclk_rst_n, and every other flop and output of the slave reads its last
+  // flop, lane_rst_n.
+  logic lane_rst_n;
+
+  dpd_sync u_lane_reset_sync (
+    .clk     (hclk),
+    .reset   (1'b0),
+    .data_in (hclk_rst_n),
+    .data_out(lane_rst_n)
+  );
+
   // Synchronizers
   logic ready_sync;
   logic dsp_ack_sync;
@@ -62,7 +76,7 @@ module dpd_ahb #(
 
   dpd_sync u_ready_sync (
     .clk     (hclk),
-    .reset   (~hclk_rst_n),
+    .reset   (~lane_rst_n),
     .data_in (tables_ready),
     .data_out(ready_sync)
   );
@@ -111,7 +125,7 @@ module dpd_ahb #(
                          (ahb_haddr[1:0] != 2'b00) ||
                          !(select_id || select_status || select_scratch || select_dsp || select_engine) ||
                          (ahb_hwrite && (select_id || select_status)) ||
-                         ((select_dsp || select_engine) && (!ready_sync || !hclk_rst_n));
+                         ((select_dsp || select_engine) && (!ready_sync || !lane_rst_n));
 
   // Transfer state
   state_t       state;
@@ -148,8 +162,8 @@ module dpd_ahb #(
         ahb_hreadyout = 1'b0;
       end
       HS_WAIT: begin
-        ahb_hreadyout = channel_ack && !response_error && hclk_rst_n;
-        ahb_hresp     = channel_ack && (response_error || !hclk_rst_n);
+        ahb_hreadyout = channel_ack && !response_error && lane_rst_n;
+        ahb_hresp     = channel_ack && (response_error || !lane_rst_n);
       end
       default: begin
       end
@@ -187,7 +201,7 @@ module dpd_ahb #(
     end else if (accept) begin
       read_select   <= READ_NONE;
       scratch_write <= 1'b0;
-      status_ready  <= ready_sync && hclk_rst_n;
+      status_ready  <= ready_sync && lane_rst_n;
       to_engine     <= select_engine;
       check_delay   <= ahb_hwrite && select_delay;
       if (address_error) begin
@@ -216,7 +230,7 @@ module dpd_ahb #(
           state <= ERROR_LAST;
         end
         HS_DATA: begin
-          if (!hclk_rst_n || (check_delay && ahb_hwdata[6:1] == 6'd0)) begin
+          if (!lane_rst_n || (check_delay && ahb_hwdata[6:1] == 6'd0)) begin
             state <= ERROR_FIRST;
           end else if (channel_ack) begin
             state <= HS_PENDING;
@@ -227,7 +241,7 @@ module dpd_ahb #(
           end
         end
         HS_PENDING: begin
-          if (!hclk_rst_n) begin
+          if (!lane_rst_n) begin
             state <= ERROR_FIRST;
           end else if (!channel_ack) begin
             state      <= HS_WAIT;
@@ -238,7 +252,7 @@ module dpd_ahb #(
         HS_WAIT: begin
           if (channel_ack) begin
             state <= ERROR_LAST;
-          end else if (!hclk_rst_n) begin
+          end else if (!lane_rst_n) begin
             state <= ERROR_FIRST;
           end
         end
@@ -248,8 +262,9 @@ module dpd_ahb #(
       endcase
     end
 
-    // Drop the request when the transfer ends
-    if (!reset && state == HS_WAIT && (channel_ack || !hclk_rst_n)) begin
+    // Drop the request when the transfer ends, and at every edge at which
+    // the slave sees the lane reset, whatever the state
+    if (!reset && ((state == HS_WAIT && channel_ack) || !lane_rst_n)) begin
       dsp_hs_req <= 1'b0;
       eng_hs_req <= 1'b0;
     end

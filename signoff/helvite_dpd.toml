@@ -50,7 +50,7 @@ reason = "read data and error, set with the acknowledge and held until the reque
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous reset, which clears the clk_dsp and hclk reset synchronizers"
+reason = "asynchronous reset, which clears the clk_dsp and hclk reset synchronizers; the AHB slave takes the hclk one through a two-flop synchronizer of its own"
 
 # Inputs that the slave ignores (interface, Ports)
 [[allow]]
