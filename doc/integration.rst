@@ -1,49 +1,34 @@
 Helvite-DPD integration guide
 =============================
 
-``helvite_dpd`` is one flat ASAP7 block with a 453.87 x 94.23 um outline. It
-runs its datapath on ``clk_dsp`` at 1.0 GHz, divides it by 2 and by 4 for the
-DAC gearbox, the adaptation engine and the ingress, and forwards three clocks
-to the devices around it: ``fr_clk`` to the framer, ``mon_clk`` to the monitor
-ADC and ``dac_clk`` to the DAC. Control is an AHB-Lite slave on ``hclk``, which
-is asynchronous to ``clk_dsp``. The framer pins sit on the north edge over the
-central column, the DAC pins on the south edge under the four slices, the
-monitor ADC on the west end and the AHB slave on the east end. The function,
-the clocks and the resets are given in the Helvite-DPD specification, and the
-ports, budgets and registers in the Helvite-DPD interface.
+``helvite_dpd`` is one flat ASAP7 block. Its outline is the die, 461.808 x
+92.61 um (4.987:1), which meets the 5:1 that the neighbouring blocks set
+within 1%. It runs its datapath on ``clk_dsp`` at 1.0 GHz, divides it by 2
+and by 4 for the DAC gearbox, the adaptation engine and the ingress, and
+forwards three clocks to the devices around it: ``fr_clk`` to the framer,
+``mon_clk`` to the monitor ADC and ``dac_clk`` to the DAC. Control is an
+AHB-Lite slave on ``hclk``, which is asynchronous to ``clk_dsp``. The framer
+pins sit on the north edge over the central column, the DAC pins on the south
+edge under the four slices, the monitor ADC on the west end and the AHB slave
+on the east end. The function, the clocks and the resets are given in the
+Helvite-DPD specification, and the ports, budgets and registers in the
+Helvite-DPD interface.
 
-This guide tells you how to place, connect and time the block in a chip. Every
-figure in its tables is written by ``make handoff`` (for release 1.1, ``make
-eco-handoff``) and copied here by ``make handoff-doc`` (``make
-eco-handoff-doc``). The figures shown are of release 1.1: they come from the
-ECO's final database of run ``signoff_tenth``, extracted with the final
-stage's commands, and from the sign-off run of the same run, which judged
-that same database and gave SIGNOFF PASS. Each table names its source again.
+This guide tells you how to place, connect and time release 1.2 of the block
+in a chip. Every figure in its tables is written by ``make handoff`` and copied
+here by ``make handoff-doc``. The tables below still hold the figures of
+release 1.1, which was laid out on a die of 453.87 x 94.23 um. They come from
+the final database of run ``signoff_tenth``, extracted with the final stage's
+commands, and from the sign-off run of the same run, which judged that same
+database and gave SIGNOFF PASS. They are to be written again from the
+signed-off layout of release 1.2, and until then the pins, straps, chains,
+timing and power that they give are not those of release 1.2. Each table names
+its source again.
 
-Release 1.1
------------
-
-Release 1.1 adds the clip guard (Helvite-DPD specification, section Clip
-guard) as an ECO on the layout of release 1.0 (run ``signoff_ninth``). For
-the chip team:
-
-- The ports, the pins, their order and layers, and the outline are
-  unchanged (sign-off check ``frozen``: 0 changes to ports, pins, pin order
-  and outline).
-- The register map gains two bits of ``ADAPT``: CLIP (bit 16, read/write,
-  reset 0) and CLIPPED (bit 24, read-only, cleared by a read of ``ADAPT``).
-  With CLIP at 0 the block behaves as release 1.0. ``ID`` is unchanged, so
-  firmware tells the releases apart only by writing CLIP and reading it back.
-- The five new registers are scan flops on chain 8, which grows from 624 to
-  629 flops; every other chain keeps its length. With an odd length, chain 8
-  now returns the shifted pattern inverted (section Scan), so the test
-  program's length and expected polarity change for chain 8 only.
-- Every placed cell of release 1.0 stays in place; 559 cells are added and
-  431 removed in the engine's channel at the west end. Every net was routed
-  again from the kept guides.
-- The timing models, the SPEF, the netlists and the skew report below are
-  the release 1.1 views. Setup at SS is +72.5 ps (release 1.0: +65.2 ps)
-  and hold at FF +2.5 ps (+3.2 ps).
+Release 1.0 lacks the clip guard (Helvite-DPD specification, section Clip
+guard), so its ``ADAPT`` has no CLIP (bit 16) or CLIPPED (bit 24), and both
+read as zero. ``ID`` is the same in every release, so firmware tells release
+1.0 apart only by writing CLIP and reading it back.
 
 Hand-off views
 --------------
@@ -438,7 +423,8 @@ Resets
 asynchronously and is released through a two-flop synchronizer, so you may
 release it at any time. The block then restarts its clocks in whole pulses:
 the first edge of ``fr_clk``, ``mon_clk`` and ``dac_clk``, tick 0, comes at
-the 14th ``clk_dsp`` edge after ``rst_n`` rises. The engine then clears the
+the 14th ``clk_dsp`` edge after ``rst_n`` rises, or later after a short reset
+(Helvite-DPD specification, section Resets). The engine then clears the
 correction tables, and ``STATUS.READY`` rises once that has finished; until
 then every access to the ``clk_dsp`` side ends with ERROR. ``ahb_hresetn``
 resets only the AHB slave. It must be released synchronously to ``hclk``,
@@ -468,15 +454,13 @@ clock (Helvite-DPD interface, section Port timing). Chain 15 holds the
 
 Every scan flop shifts through its inverting output, so a chain of even
 length returns its pattern uninverted after as many cycles as it has flops,
-and a chain of odd length returns it inverted. In release 1.1 chain 8 has
-629 flops and returns its pattern inverted; every other chain has an even
-length (in release 1.0 chain 8 had 624). The shift simulation (``make
-eco-scan-sim`` for release 1.1, ``make scan-sim
-SCAN_ODB=build/flow/results/6_final.odb`` for release 1.0) returned the
-pattern, inverted where the length is odd, from all 16 chains of the final
-netlist of run ``signoff_tenth``, hold and clock buffers included, in
-Verilator with the kit's cell models, without delays. Tie ``scan_en`` and ``scan_mode`` low in functional
-operation.
+and a chain of odd length returns it inverted. The chain table gives the
+length of each chain. The shift simulation (``make scan-sim
+SCAN_ODB=build/flow/results/6_final.odb``) shifts a pattern through all 16
+chains of the final netlist, hold and clock buffers included, in Verilator
+with the kit's cell models, without delays. On the netlist of run
+``signoff_tenth`` it returned the pattern from every chain, inverted where the
+length is odd. Tie ``scan_en`` and ``scan_mode`` low in functional operation.
 
 .. figures: scan
 

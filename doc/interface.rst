@@ -129,9 +129,16 @@ and the tables are reset by ``rst_n`` (the tables by the clear walk), and
 
 STATUS
    READY is 1 when the ``clk_dsp`` side is out of reset and the table clear has
-   committed in every replica. An access to ``CTRL``, ``ADAPT``, ``DELAY``,
-   ``GAIN``, ``TABLE`` or ``PATTERN`` ends with ERROR while READY is 0, and also
-   when ``rst_n`` is low at any ``hclk`` edge while it is in progress.
+   committed in every replica, as the slave sees them through its
+   synchronizers. Counting the ``hclk`` edge that ends the address phase of the
+   read, READY reads 1 from the third ``hclk`` edge after the last clear
+   message commits (tick 34), and 0 from the third ``hclk`` edge after
+   ``rst_n`` falls. An access to ``CTRL``, ``ADAPT``, ``DELAY``, ``GAIN``,
+   ``TABLE`` or ``PATTERN`` ends with ERROR while READY is 0, and also when the
+   slave sees ``rst_n`` at an ``hclk`` edge of the access before the one at
+   which it completes. The slave sees ``rst_n`` through its own two-flop
+   synchronizer, from the third ``hclk`` edge after ``rst_n`` falls to the
+   fourth after it rises (Helvite-DPD specification, section Resets).
 
 CTRL
    LOAD = 1 selects load mode. Every sample whose cycle reaches the pattern
@@ -145,8 +152,8 @@ ADAPT
    monitor sample reads 4095 and the target lies above 4095. CLIPPED is set when
    an update that would have been made is skipped by CLIP, and is cleared by a
    read of ADAPT, which returns its value from before the read. Writes ignore
-   CLIPPED, and ``ahb_hresetn`` does not clear it. Both bits are
-   new in release 1.1 and read as zero in release 1.0.
+   CLIPPED, and ``ahb_hresetn`` does not clear it. Release 1.0 lacks both bits,
+   which read as zero there.
 
 DELAY
    D is the loop delay d in ``clk_fr`` cycles, 2 to 127. A write of 0 or 1 ends
@@ -167,7 +174,8 @@ PATTERN
    127:96). A write to offsets 0x0 to 0x8 is held in a staging register, and a
    write to 0xC writes the whole SRAM word from the staging register and the new
    data, with bits 127:120 as zero. A read returns the addressed part of the SRAM
-   word. Any access outside load mode ends with ERROR.
+   word. Any access outside load mode ends with ERROR. ``rst_n`` clears the
+   staging register, and ``ahb_hresetn`` keeps it.
 
 Transfers and wait states
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +183,12 @@ Transfers and wait states
 ``ID``, ``STATUS`` and ``SCRATCH`` answer with no wait state. Every other access
 crosses into its register's domain through a handshake and holds
 ``ahb_hreadyout`` low until it is done, about 5 ``hclk`` cycles. ERROR takes the
-usual two cycles. Transfers with ``ahb_htrans`` IDLE or BUSY, or without
+usual two cycles. An ERROR for the size, alignment, address, a read-only
+register, a table tap, READY or ``rst_n`` at the end of the address phase
+comes with no wait state before its two cycles. The slave refuses a ``DELAY``
+write of 0 or 1 itself after one wait state, with no request to the engine, so
+the next engine access is not held back. A ``PATTERN`` access outside load
+mode ends with ERROR after its handshake. Transfers with ``ahb_htrans`` IDLE or BUSY, or without
 ``ahb_hsel``, get OKAY with no wait state and change nothing.
 
 Where requests meet
@@ -212,8 +225,12 @@ Where requests meet
                                         count.
    A transfer during a handshake        It waits: the slave takes one access at a
                                         time and holds ``ahb_hreadyout`` low.
-   ``rst_n`` during a handshake         ERROR. Whatever the other side did is
-                                        undone by the reset.
+   ``rst_n`` during a handshake         ERROR, unless the transfer completes
+                                        before the slave sees the reset
+                                        (section STATUS). Whatever the other
+                                        side did is undone by the reset, except
+                                        that a ``PATTERN`` write may have
+                                        written its SRAM word.
    ``ahb_hresetn`` during a handshake   The transfer is dropped. The other side may
                                         have acted on it, and acts on no request
                                         after the slave leaves reset.

@@ -10,10 +10,9 @@ sends a 256-bit word to the dual DAC every 500 MHz cycle. An adaptation engine
 compares monitor photodiode samples with the intended intensity and trains the
 correction tables by sign-error LMS.
 
-This document describes release 1.1. Release 1.0 lacks the clip guard
-(section Clip guard), which release 1.1 adds as an ECO on the layout of 1.0.
-From ``rst_n`` on, as long as every write to ``ADAPT`` has bit 16 at 0, release
-1.1 behaves exactly as release 1.0, cycle for cycle.
+This document describes release 1.2. Release 1.0 lacks the clip guard
+(section Clip guard) and the AHB slave's own synchronizer for ``rst_n``
+(section Resets).
 
 The block is ``helvite_dpd``, one flat level in ASAP7, timed at 1.0 GHz at the
 SS corner (0.63 V, 100 C). The ports and registers are in the interface
@@ -329,11 +328,11 @@ Clip guard
 
 The monitor ADC clips at code 4095. When x is 4095 and t is above 4095 (t has
 15 bits), the intensity at the photodiode is at or above full scale and the
-sign of e is unknown. Release 1.0 takes it as negative. With ``ADAPT.CLIP`` set,
-release 1.1 skips every update whose sign is unknown in this way. The update
-is still made when x is 4095 and t is at most 4095, and when x is 0, because
-the sign is exact there and these are the updates that bring the drive back
-from overload.
+sign of e is unknown. With ``ADAPT.CLIP`` at 0, and always in release 1.0, it
+is taken as negative. With ``ADAPT.CLIP`` set, the engine skips every update
+whose sign is unknown in this way. The update is still made when x is 4095
+and t is at most 4095, and when x is 0, because the sign is exact there and
+these are the updates that bring the drive back from overload.
 
 The guard is decided from registers of the error stage, written at tick 4i + 2
 together with the error sign, so the loop latency is unchanged. A skipped
@@ -534,45 +533,59 @@ flop has an asynchronous reset.
 port clock at once, and the synchronizer's output feeds only two
 further ``clk_dsp`` flops. Everything else (dividers, sequencer, clock gates,
 synchronous resets) is driven from the second of these, ``hold``. A second
-two-flop synchronizer on ``hclk`` is also cleared at once, so the AHB side sees
-the reset within one ``hclk`` edge.
+two-flop synchronizer on ``hclk`` is also cleared at once and is released at
+the second ``hclk`` edge after ``rst_n`` rises. Its output falls at any time
+against ``hclk``, so the AHB slave reads it only through a two-flop
+synchronizer of its own, whose first flop is its only reader, and the slave's
+outputs change only at ``hclk`` edges. The AHB side sees the reset from the
+third ``hclk`` edge after ``rst_n`` falls, or the fourth if the fall comes
+within a flop's setup time of the first of these edges, and sees it end at
+the fifth ``hclk`` edge after ``rst_n`` rises.
 
 The reset sequencer on ``clk_dsp`` stops and starts the clocks in whole pulses:
 
 .. table:: Reset sequence
 
-   ======================  ================================================
-   when                    action
-   ======================  ================================================
-   ``hold`` asserted       at the first tick at which ``clk_dac`` does not
-                           rise: forwarded clock gates closed, all three
-                           domains' synchronous resets asserted
-   12 ticks later          divider run cleared; the dividers finish their
-                           cycle and stop with both outputs low
-   15 ticks later          dividers cleared, which changes nothing after a
-                           normal stop and gives a known state at power-up
-   ``hold`` released       (once the stop has finished) divider run set at
-                           the next tick, tick e
-   tick e + 1              first ``clk_dac`` and ``clk_fr`` rising edge;
-                           their domains see reset there and at e + 5
-   tick e + 8              forwarded clock gates opened, resets released
-   tick e + 9 = tick 0     first functional edge of every domain, first
-                           ``fr_clk``, ``mon_clk`` and ``dac_clk`` edge
-   ======================  ================================================
+   ==========================  ================================================
+   when                        action
+   ==========================  ================================================
+   ``hold`` asserted           at the first tick at which ``clk_dac`` does not
+                               rise (the close): forwarded clock gates closed,
+                               all three domains' synchronous resets asserted
+   12 ticks after the close    divider run cleared; the dividers finish their
+                               cycle and stop with both outputs low
+   15 ticks after the close    dividers cleared, and the stop has finished.
+                               The clear changes nothing after a normal stop
+                               and gives a known state at power-up.
+   ``hold`` released           (once the stop has finished) divider run set at
+                               the next tick, tick e
+   tick e + 1                  first ``clk_dac`` and ``clk_fr`` rising edge;
+                               their domains see reset there and at e + 5
+   tick e + 8                  forwarded clock gates opened, resets released
+   tick e + 9 = tick 0         first functional edge of every domain, first
+                               ``fr_clk``, ``mon_clk`` and ``dac_clk`` edge
+   ==========================  ================================================
 
 ``hold`` is released at the fourth ``clk_dsp`` edge after ``rst_n`` rises (two
 synchronizer flops and two further flops), and the sequencer sees it at the
 fifth, which is tick e. So tick 0 is the 14th ``clk_dsp`` edge after ``rst_n``
 rises, when the stop has finished by then. A reset that arrives while the
-dividers are running always completes the stop before the start, so tick 0
-is then 14 edges after ``rst_n`` rises or 14 edges after the stop has finished,
-whichever is later.
+dividers are running completes the stop before the start, so tick 0 is then
+14 edges after ``rst_n`` rises or 14 edges after the stop has finished,
+whichever is later. After a short reset from a running block, tick 0 comes 32
+or 33 edges after ``rst_n`` falls, which is 29 or 30 edges after a 3 ns pulse
+rises. A reset that falls after tick e - 2 of a start and rises at least four
+edges before its tick 0, so that ``hold`` is released by then, is taken into
+that start. The start completes, no stop follows, and tick 0 stays where the
+start put it. The domains are held in reset through the whole start, so such
+a reset loses nothing.
 
 After tick 0 the engine clears the master and all replicas by 16 update
 messages, message i (i = 0 to 15) at tick 2i with every table valid, index i
 and value 0. The last commits at tick 34. Until then the correction sum is
-taken as 0 and every AHB access to the ``clk_dsp`` side ends with ERROR. The
-``STATUS.READY`` bit in the AHB domain shows when accesses are accepted.
+taken as 0. The ``STATUS.READY`` bit in the AHB domain shows when accesses to
+the ``clk_dsp`` side and the engine are accepted. It reads 1 from the third
+``hclk`` edge after tick 34, and every such access ends with ERROR before.
 
 Each domain's synchronous reset leaves the sequencer through one register per
 unit, all loaded from the same next-state signal at the same tick: nine copies
@@ -611,8 +624,10 @@ Reset effects
    ``rst_n``            dividers stopped, forwarded clocks stopped; ``CTRL``,
                         ``ADAPT``, ``DELAY``, ``GAIN`` to reset values; fill
                         count 0; pipeline flushed to zero response; master
-                        and replicas cleared by the walk after tick 0; any AHB
-                        access in progress ends with ERROR
+                        and replicas cleared by the walk after tick 0; an
+                        access to the ``clk_dsp`` side or the engine that
+                        is in progress when the AHB slave sees the reset
+                        ends with ERROR
    ``ahb_hresetn``      slave state, handshake senders, ``SCRATCH``; an
                         access in progress is dropped; the datapath, engine
                         and their registers are kept
@@ -635,33 +650,43 @@ low meanwhile. The model needs the exact timing:
    edges after H1, and acts at its third edge after H1: a register write lands
    there, and a read takes its data there. A table write lands at the first
    AHB slot (tick 4i + 2) at or after that edge.
-3. The receiver raises the acknowledge when it acts. The slave synchronizes it in
-   two ``hclk`` flops and completes the transfer at the edge where the second
-   flop first shows it, dropping the request. The receiver lowers the
-   acknowledge once it sees the request low.
+3. The receiver raises the acknowledge when it acts, or four ticks later for a
+   ``PATTERN`` read, when the SRAM word has come back. The slave synchronizes
+   it in two ``hclk`` flops and completes the transfer, dropping the request,
+   at the third ``hclk`` edge after the acknowledge rises. An ERROR that the
+   receiver returns takes two cycles, so it completes one edge later. The
+   receiver lowers the acknowledge at its third edge after the request falls.
 4. The slave raises no new request while the synchronized acknowledge is still
-   high, and a receiver acts only on a request that it has seen low since its
-   own reset, so no stale request is acted on after either reset.
+   high, so it raises a held-back request at the third ``hclk`` edge after the
+   acknowledge falls. A receiver acts only on a request that it has seen low
+   since its own reset, so no stale request is acted on after either reset.
 
-If the ``hclk`` side of ``rst_n`` is asserted at any ``hclk`` edge of an access
-to the ``clk_dsp`` side, or ``STATUS.READY`` is low when it starts, the access
-ends with ERROR.
+The slave sees ``rst_n`` through its own two-flop synchronizer (section
+Resets). If it sees the reset at an ``hclk`` edge of an access to the
+``clk_dsp`` side or the engine before the one at which the access completes,
+or ``STATUS.READY`` is low when the access starts, the access ends with ERROR.
+The slave drops both requests at every edge that sees the reset.
 
 The rule in step 4 is built into each receiver as an arming delay: after its
 reset the receiver acts on no request until two ticks have passed, so that the
 request has been seen low through both synchronizer flops and not only as
-their reset value. No allowed input can show this delay at the ports, since
-the slave drops every request within one ``hclk`` period of the fall of
-``rst_n`` and ``STATUS.READY`` stays low until long after the receivers'
-reset ends. It guards against a request left high by a fault in the slave
-or an ``hclk`` that stops during reset. The test plan's section on mutant
-survivors gives the argument and the formal runs that check it.
+their reset value. No allowed input can show this delay at the ports. A
+request is raised only while ``STATUS.READY`` is 1, in a running block. The
+slave drops it within four ``hclk`` periods (20 ns) of the fall of ``rst_n``,
+while a reset of a running block puts tick 0 at least 31 ns after its fall,
+so both receivers' synchronizers hold the request low when their reset ends.
+``STATUS.READY`` then stays low until long after that. The delay guards
+against a request left high by a fault in the slave or an ``hclk`` that stops
+during reset. The test plan's section on mutant survivors gives the argument
+and the formal runs that check it.
 
 Floorplan
 ---------
 
-The outline is 5:1 and sized for 52% utilization (cells, taps and macros over
-the core) from the measured area. From west to east come the engine region
+The outline is the die, which is what the neighbouring blocks see, and they
+set it at 5:1. The die is 4.987:1, within 1% of that (section Size and outline
+height), and the core inside it is planned for 52% utilization (cells, taps
+and macros over the core). From west to east come the engine region
 (record SRAMs, master tables, monitor capture) beside ``mon_data``, slices 0 and
 1, a central column, slices 2 and 3, and the AHB slave at the east end. The
 central column holds the ingress under the framer pins, the clock generator over
@@ -682,9 +707,14 @@ windows and configuration) cross the SRAMs on M6.
 Size and outline height
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline height follows from the area: with A the cell, tap and macro area,
-the core is sqrt(A / 0.52 / 5) tall. The upright SRAMs (84.0 um) need about
-85 um of core height with their halo. The first synthesis measured:
+The outline height follows from the area. The die keeps the area frozen at
+RTL freeze (at most 42,770 um2) and is 5:1 within 1%, at 461.808 x 92.61 um
+(4.987:1, 42,768 um2). The core lies 2.16 um inside it on every side, so it is
+457.488 x 88.29 um (5.18:1, 327 rows of 0.27 um). The upright SRAMs (84.0 um)
+need about 85 um of core height with their halo, so about 3 um is left.
+
+The correction depth was chosen from the first synthesis, which took a 5:1
+core sqrt(A / 0.52 / 5) tall for a cell, tap and macro area A:
 
 .. table:: Size by correction depth (first synthesis)
 
@@ -711,7 +741,8 @@ The RTL is frozen at commit 1a69ecd (per-unit reset copies and the port
 clock buffer), with ``CORR_DEPTH`` 3. That RTL synthesizes to 61,187 mapped
 cells with the ten SRAMs (56,870 logic cells without ABC's buffers, as
 sign-off counts them) and 19,701.5 um2 of cell and macro area, of which the
-macros take 11,797.6 um2. The floorplan sizes the core for 52% utilization at
-5:1 from that area: 449.55 x 89.91 um (5.000:1), die 453.87 x 94.23 um, and
-the upright SRAMs fit its height. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+macros take 11,797.6 um2. The floorplan of the freeze sized a 5:1 core for 52%
+utilization from that area, 449.55 x 89.91 um, in a die of 453.87 x 94.23 um
+(4.817:1, 42,768 um2). That die area is the frozen limit of 42,770 um2. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test.
