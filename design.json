@@ -70,7 +70,7 @@
       "+test=reset_ahb",
       "+test=reset_both",
       "+test=reset_random",
-      "+test=reset_handshake",
+      "+test=reset_handshake +then=reset_response",
       "+test=dr4_delay",
       "+test=dr6_slots",
       "+test=load_errors",

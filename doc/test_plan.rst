@@ -51,8 +51,22 @@ line and ends the run with ``BENCH FAIL``.
                            ``bus busy``.
    end of run              Every transfer issued and completed, and the total
                            number of ``dac_clk`` edges as the model counts.
+   transfer bound          A transfer still waiting after 12 wait states
+                           prints ``no response`` once. No transfer of the
+                           cases waits more than 9.
+   outputs at ``rst_n``    At each fall of ``rst_n`` that comes more than 1 ns
+                           after an ``hclk`` edge, ``ahb_hreadyout`` and
+                           ``ahb_hresp`` 50 ps after the fall and 50 ps before
+                           the next edge equal their values 1 ns after the
+                           previous edge.
    watchdog                A run with no ``dac_clk`` edge for 5 us fails.
    ======================  ====================================================
+
+At the end of each case the bench prints its longest transfer in wait states
+and how many falls of ``rst_n`` it judged between ``hclk`` edges, and how many
+came within 1 ns after an edge and were not judged. The outputs are taken 1 ns
+after the edge, once they have settled, so that the check holds on the routed
+netlist as well as on the RTL.
 
 Forwarded clocks are judged from 20 ns of simulated time, once the power-up
 ``rst_n`` has acted, because a random start state may pulse them earlier.
@@ -75,25 +89,37 @@ wait states into the cases.
    size, alignment, unmapped, read-only        ERROR with one wait state
    write, table tap of ``CORR_DEPTH`` or more
    ``clk_dsp`` side or engine, with the        ERROR with one wait state, refused in the
-   ``hclk`` side of ``rst_n`` asserted at h,   address phase, so no handshake starts
+   slave's view of ``rst_n`` asserted at h,    address phase, so no handshake starts
    or READY low at h
+   ``clk_dsp`` side or engine, with the        ERROR
+   slave's view asserted at one of h + 1 to
+   h + 3
    ``clk_dsp`` side or engine, otherwise       OKAY, or ERROR for a ``DELAY`` value below 2 or a
                                                pattern access outside load mode, with read
                                                data from the model and wait states not
                                                counted
    ==========================================  ===================================================
 
-READY as ``STATUS`` returns it for edge h is 0 from the first ``hclk`` edge
-after ``rst_n`` falls (the first edge that sees the ``hclk`` side of the reset
-asserted) until the ready edge, and 1 from the ready edge on. The ready edge
-is a + 2, where a is the first ``hclk`` edge after tick 34 of the segment,
-because the last clear message commits at tick 34 and READY then crosses two
-synchronizer flops.
+The slave sees ``rst_n`` through its own two-flop synchronizer (the
+specification's Resets section). With F the first ``hclk`` edge after
+``rst_n`` falls and R the first after it rises, the edges that see the
+slave's view asserted are F + 2 to R + 3. An access whose address phase ends
+at F or F + 1 is therefore accepted, enters its handshake and ends with ERROR
+at F + 2. A fall inside a flop's setup time, which moves the first such edge
+to F + 3, does not occur in zero-delay simulation and is left to the formal
+runs.
+
+READY as ``STATUS`` returns it for edge h is 0 from F + 2 until the ready
+edge, and 1 from the ready edge on. The ready edge is a + 2, where a is the
+first ``hclk`` edge after tick 34 of the segment, because the last clear
+message commits at tick 34 and READY then crosses two synchronizer flops. It
+is never before R + 6, since the READY synchronizer is held clear while the
+slave sees the reset, but with ``hclk`` at 5 ns tick 34 comes later.
 
 Two groups of transfers are left unchecked, because their outcome depends on
 where the handshake stands when a reset arrives. A ``clk_dsp``-side or engine
 access whose address phase ends 4 to 9 edges before the first edge that sees
-``rst_n`` may finish before the reset or end with ERROR. A transfer within 9
+the slave's view of ``rst_n`` may finish before the reset or end with ERROR. A transfer within 9
 edges before ``ahb_hresetn`` asserts is dropped or finished, and is not judged.
 
 Runs
@@ -126,7 +152,10 @@ Runs
    ``reset_random``     Eight rounds of random traffic, table writes and ``rst_n`` at
                         random times and lengths from a fixed seed.
    ``reset_handshake``  ``rst_n`` at each ``hclk`` cycle of a ``CTRL``, ``ADAPT`` and
-                        table handshake.
+                        table handshake. ``reset_response`` follows in the same run.
+   ``reset_response``   ``rst_n`` early, midway and late in each cycle of a handshake
+                        access to each side, the completing cycle included, and the
+                        next access to each side after every reset (see Release 1.2).
    ``dr4_delay``        d = 2 and 127, refused d = 0 and 1, adaptation enabled at READY,
                         d and the capture position changed while adapting (DR-4).
    ``dr6_slots``        Table writes in every AHB slot during adaptation, some aimed at
@@ -137,8 +166,7 @@ Runs
                         unselected transfers.
    ``reset_first``      ``STATUS`` in the first ``hclk`` cycle after a 3 ns ``rst_n``
                         with no ``hclk`` edge inside it, and at the first edge of a
-                        60 ns ``rst_n``. Not in the run list: it fails (see Known
-                        misses).
+                        60 ns ``rst_n``. ``clip_guard`` follows in the same run.
    ===================  ================================================================
 
 Accesses after each reset
@@ -153,13 +181,17 @@ For ``rst_n`` the first cycle after the reset is the first ``hclk`` edge after
 pulse that falls 650 ps after an ``hclk`` edge (no edge inside the pulse) and
 after one that falls 3650 ps after it (one edge inside): ``STATUS``, ``ID``,
 ``SCRATCH``, a ``CTRL`` write and read, an ``ADAPT`` write, a ``DELAY`` read, a
-``GAIN`` write, a table write and read, and a pattern read. Each access to the
-``clk_dsp`` side or the engine must end with ERROR and one wait state. Then
-``STATUS`` is read in every cycle up to the ready edge and must read 0 until
-it and 1 there, and the same target is accessed once more and must be
-accepted. Two more rounds do the same after a 40 ns pulse, with ``STATUS``
-and a table write first. ``STATUS`` first after a 3 ns pulse with no edge
-inside is left to ``reset_first``.
+``GAIN`` write, a table write and read, and a pattern read. The slave sees
+these short pulses only from F + 2, so each access to the ``clk_dsp`` side or
+the engine enters its handshake and must end with ERROR, after three wait
+states for the pulse with no edge inside and two for the other. The next
+transfer is placed in the ERROR's second cycle. Then ``STATUS`` is read in
+every cycle up to the ready edge and must read 0 until it and 1 there, and
+the same target is accessed once more and must be accepted. Two more rounds
+do the same after a 40 ns pulse, with ``STATUS`` and a table write first,
+which are refused in the address phase with one wait state. ``STATUS`` first
+after a 3 ns pulse with no edge inside is left to ``reset_first``, where it
+reads 1 in the first two cycles because READY is cleared only from F + 2.
 
 For ``ahb_hresetn`` the first cycle is the first ``hclk`` edge that sees it
 high. ``reset_ahb`` accesses ``SCRATCH``, ``GAIN``, a table entry, ``CTRL``,
@@ -168,9 +200,10 @@ transfer must be accepted, since the datapath and engine run on through the
 slave's reset.
 
 For both resets together, ``reset_both`` lets ``rst_n`` end inside
-``ahb_hresetn`` and reads ``STATUS`` first, and lets the ``hclk`` side of
-``rst_n`` still be asserted at the first edge after ``ahb_hresetn``, where a
-``CTRL`` write and a table write must be refused.
+``ahb_hresetn`` and reads ``STATUS`` first, and lets the slave's view of
+``rst_n`` be asserted at the edge after the first address phase after
+``ahb_hresetn``, where a ``CTRL`` write and a table write enter their
+handshake and must end with ERROR after two wait states.
 
 Release 1.1: clip guard
 -----------------------
@@ -260,6 +293,156 @@ release 1.0 lacks, and it is caught. None lies in the guard's compare or in
 ``CLIPPED``, so a review that wants those mutants needs another draw
 (``--seed``).
 
+Release 1.2: lane reset synchronizer
+------------------------------------
+
+Release 1.2 gives the AHB slave a two-flop synchronizer of its own for the
+``hclk`` side of ``rst_n`` (specification, sections Resets and Register
+handshakes). The slave's outputs now change only at ``hclk`` edges, and both
+requests drop at every edge that sees the reset. At the edge level the only
+change is that the slave sees the reset two edges later, so the model's window
+of edges that see it moves from F to R + 1 to F + 2 to R + 3. Nothing else in
+the model changed. The READY edge is also kept at R + 6 or later, which no
+case reaches.
+
+Cases
+~~~~~
+
+``make cases`` rewrote every case from the model. The cases below changed, and
+every change follows from the window. The first access after a short pulse now
+ends with ERROR inside its handshake after two or three wait states instead of
+being refused with one, so the generator places the next transfer in that
+ERROR's second cycle and checks those wait states. The other cases are
+unchanged.
+
+.. table:: Cases changed by the window
+
+   ===================  ==========================================================
+   case                 change
+   ===================  ==========================================================
+   ``dr2_reset``        Seven table writes just before a reset are no longer
+                        judged (ERROR before, now 4 to 9 edges before the window).
+   ``reset_dsp``        Three ``STATUS`` reads in the first cycle after a pulse
+                        read 1. The first access after each 3 ns pulse ends with
+                        ERROR after three or two wait states, and 24 ``STATUS``
+                        reads fewer follow it.
+   ``reset_both``       The ``CTRL`` and table write after both resets end with
+                        ERROR after two wait states, with two ``STATUS`` reads
+                        fewer.
+   ``reset_handshake``  Three accesses end with ERROR inside the handshake instead
+                        of being refused, and six are no longer judged.
+   ``reset_first``      Ten ``STATUS`` reads at F and F + 1 read 1.
+   ``clip_guard``       The ``ADAPT`` read after the short ``rst_n`` ends with
+                        ERROR after three wait states, with two ``STATUS`` reads
+                        fewer.
+   ===================  ==========================================================
+
+The case reset_response
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_response`` checks the slave's responses when ``rst_n`` falls during a
+handshake access. It runs after ``reset_handshake`` in the same run, with no
+framer traffic, and takes 23.3 us of simulated time. It first makes each
+access below once with no reset, and checks its wait states against the
+timing of the specification's Register handshakes section. Then, for each
+access, each fall point and each cycle of the access from the address phase
+to the completing cycle, it makes the access, pulls ``rst_n`` low for 3 ns at
+that point, waits for READY, and makes the next access to each side
+(``CTRL`` and ``GAIN`` reads), whose data, response and wait states are
+checked.
+
+.. table:: Accesses of reset_response
+
+   ==================  =========================================  ==============
+   access              response with no reset                     cycles
+   ==================  =========================================  ==============
+   ``PATTERN`` read    ERROR from the receiver (load mode off)    6
+   ``CTRL`` write      OKAY                                       5
+   ``GAIN`` write      OKAY                                       5 or 6
+   table read          OKAY                                       5 or 6
+   ==================  =========================================  ==============
+
+The engine's accesses take one cycle more when the request meets the
+``clk_dac`` phase late, and each fall point then also gets that cycle. The
+fall points lie 1.25 ns (early, after the 1 ns settling time), 2.5 ns (midway)
+and 4.8 ns (200 ps before the next edge) after an ``hclk`` edge. Together
+these give 66 falls, 14 of them in a completing cycle. A second part does the
+same for a ``CTRL`` or ``GAIN`` read that follows one to the same side at
+once and waits in HS_PENDING for the first acknowledge to fall, with a fall
+in each of its first nine cycles at each point (54 falls). The model does not
+time that wait, so only the reset's outcome and the next accesses are judged
+there.
+
+Each fall is judged by the check of the outputs at ``rst_n``. The bound of 12
+wait states catches a next access that never completes. A fall inside a
+flop's setup time cannot occur in zero-delay simulation, so the hang that it
+caused in release 1.1 is shown by the formal runs alone.
+
+Against the slave of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave of release 1.1 was run in a scratch copy of the design with the
+same bench and cases (sign-off run ``build/signoff/verif_old``). Bench fails
+4 of its 12 runs.
+
+.. table:: Release 1.1 slave against the release 1.2 cases
+
+   ==========================================  ======  ====================================================
+   run                                         errors  kind
+   ==========================================  ======  ====================================================
+   ``reset_dsp``                               19      window (``STATUS`` and wait states near resets)
+   ``reset_both``                              2       window
+   ``reset_handshake``, ``reset_response``     63      8 and 46 outputs at ``rst_n``, 9 window
+   ``reset_first``, ``clip_guard``             11      window
+   ==========================================  ======  ====================================================
+
+In ``reset_handshake`` four falls and in ``reset_response`` 23 falls turned an
+OKAY that was already driven into ERROR between edges. Of the latter, 11 lie
+in a completing cycle of the first part (the ``PATTERN`` read's last cycle is
+already ERROR, so its three do not show it), and 12 in the second part, whose
+cycle 0 is also the completing cycle of the read before. Each prints both
+samples, for example this one::
+
+   rst_n fell 2500 ps after an hclk edge: HREADYOUT 0 HRESP 1 just after the fall, 1 0 after the edge
+
+The count for ``reset_response`` comes from its run alone with
+``+reports=100000``. To see the bound fire, a copy of the release 1.2 slave
+that drops its requests only at the end of a transfer was run on
+``reset_response`` (``build/signoff/verif_stuck``). The next ``CTRL`` read
+after a fall in a handshake never completes, and the run fails with
+``transfer 12 (read 0010 at hclk 109): no response after 12 wait states``.
+
+Before the model moved its window, the release 1.2 slave failed ``dr2_reset``
+(1 error), ``reset_dsp`` (283), ``reset_both`` (35), ``reset_handshake`` (5) and
+``reset_first`` with ``clip_guard`` (28), with reads of ``STATUS`` returning 1
+where 0 was expected and three wait states where one was expected
+(``build/signoff/verif_before``).
+
+Results
+~~~~~~~
+
+``signoff run signoff/helvite_dpd.toml --only lock,design,bench,coverage,mutants``
+passes every item (run ``build/signoff/verif_all``).
+
+.. table:: Function checks of release 1.2
+
+   ==========  ===============================================================
+   check       result
+   ==========  ===============================================================
+   bench       16 of 16 items, longest transfer 9 wait states
+   lines       99.1 % (681 of 687)
+   branches    99.0 % (309 of 312)
+   mutants     29 of 30 caught over all modules, 18 of 20 in control logic
+               (one proved equivalent, one set aside), survivors 9, 98 and 110
+   ==========  ===============================================================
+
+Three branches are not reached: the ``default`` of the slave's state machine,
+which no state code reaches, the restart of a power-up count above 19 in
+``dpd_clkgen``, and the lower saturation of an updated table entry in
+``dpd_engine``. ``reset_response`` reaches HS_PENDING and its reset exit,
+which no other case reaches. The gate-level runs of the bench were not made
+here, because they need the routed netlist of release 1.2.
+
 Misses found and fixed
 ----------------------
 
@@ -298,7 +481,7 @@ Mutant survivors
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 the bench must catch 26 and 14 of them. The last run
-(``build/tbwork/function``, default seed) caught 29 and 18 and leaves three
+(``build/signoff/verif_all``, default seed) caught 29 and 18 and leaves three
 survivors. No test was found for any of them. Each is shown below to change no output for any input
 that the specification allows, and each stays listed as a survivor.
 
@@ -308,7 +491,7 @@ that the specification allows, and each stays listed as a survivor.
    number  draw     place                          change
    ======  =======  =============================  ==================================================
    9       all      ``dpd_load.sv`` line 57        reset value of ``primed`` 2'b10 instead of 0
-   98      control  ``dpd_engine.sv`` line 249     ``read_enable`` of ``u_record_i`` stuck at 1
+   98      control  ``dpd_engine.sv`` line 257     ``read_enable`` of ``u_record_i`` stuck at 1
    110     control  ``dpd_clkgen.sv`` line 92      ``fr_phase`` toggles on ``~dac_phase &
                                                    ~(run | fr_phase)``
    ======  =======  =============================  ==================================================
@@ -326,13 +509,12 @@ request.
 
 No allowed input leaves the request high then. The unit is reset only by
 ``rst_n``. The slave raises a request only from an accepted access while
-READY is 1 and the ``hclk`` side of ``rst_n`` is released, and it drops the
-request at the first ``hclk`` edge that sees the ``hclk`` side of ``rst_n``
-asserted, which comes within one ``hclk`` period of the fall. The unit's reset
-ends 13 ticks after ``rst_n`` rises at the earliest, and READY stays low until
-after tick 34. With ``hclk`` at 5 ns and ``rst_n`` low for at least 3 ns, the
-request is low from at least 11 ns before the end of the reset until well after
-it. A reset that falls during a start lets that start finish first, so the
+READY is 1 and its view of ``rst_n`` is released, and it drops the request at
+every ``hclk`` edge that sees its view asserted, the first of which comes
+within four ``hclk`` periods (20 ns) of the fall. A reset of a running block
+puts tick 0 at least 31 ns after the fall, and READY stays low until after
+tick 34. The request is therefore low from at least 10 ns before the end of
+the unit's reset until well after it. A reset that falls during a start lets that start finish first, so the
 unit's reset may end a few ticks after the fall, but READY has then been low
 since the reset before and no request stands.
 
@@ -340,13 +522,12 @@ Two formal runs check this. ``load`` proves that the load unit and its
 mutant have equal outputs at every step for any inputs in which the request
 is low at the first edge after the reset, and its negative task shows the
 mutant without that rule. ``request`` proves the rule for the real clock
-generator and AHB slave in two parts. The ``ahb`` task shows that the slave
-raises no request from an ``hclk`` edge that sees its side of ``rst_n``
-asserted until an edge that sees it released with READY high, for any AHB
-traffic. The ``release`` task shows that no such edge comes between the fall
-of ``rst_n`` and the first edge after the load unit's reset. Their negative
-tasks use a slave that keeps its request through ``rst_n`` and an ``hclk``
-that may stop.
+generator and AHB slave, for both receivers, in two parts (see Formal runs).
+The ``ahb`` task shows that the slave raises no request from the first
+``hclk`` edge by which all its flops have seen the reset until its READY
+synchronizer takes READY again, for any AHB traffic and with every flop free
+to miss the first edge of the reset. The ``release`` task shows that no such
+end comes before either receiver's reset ends.
 
 Survivor 98: record read enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,45 +586,120 @@ Formal runs
 -----------
 
 The runs live in ``tb/formal``. You start them with ``make``, which writes to
-``build/formal`` unless you set ``OUT`` (a path from the project's root)::
+``build/formal`` unless you set ``OUT`` (a path from the project's root, or an
+absolute one)::
 
    make -C tb/formal all
+   make -C tb/formal request OUT=build/formal_verif
 
 Each run first makes its mutant and negative copies of the RTL with ``sed``
 and stops if a pattern no longer changes exactly the expected lines. It then
 runs SymbiYosys on every task, in multiclock mode wherever two clocks meet.
-A proof task must pass and a negative task must fail. Each proof starts from the state that the
-power-up reset reaches, and the ``powerup`` task checks, by bounded model
-checking over the whole power-up window, that 80 ticks of ``rst_n`` from all
-zeros reach that state whatever the other inputs do.
+A proof task must pass and a negative task must fail. Each proof starts from
+the state that the power-up reset reaches, and the ``powerup`` task checks,
+by bounded model checking over the whole power-up window, that 80 ticks of
+``rst_n`` from all zeros reach that state whatever the other inputs do.
 
-.. table:: Formal tasks (run ``build/tbwork/formal/final``, 2 min 13 s in all)
+The lane reset in the ahb tasks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   ========  ================  =============  ============================================  =================
-   run       task              engine         claim                                         result
-   ========  ================  =============  ============================================  =================
-   clkgen    powerup           smtbmc, 162    both copies stopped at step 160               pass, 5 s
-                               steps
-   clkgen    survivor          abc pdr        every generator output equal at every step    proved, 110 s
-   clkgen    negative          abc pdr        the same, with ``dac_rises`` from             fails at step 29
-                                              ``run & fr_phase``
-   load      survivor          abc pdr        every load output equal at every step         proved, 10 s
-   load      negative          abc pdr        the same, without the request rule            fails at step 7
-   request   powerup           smtbmc, 162    generator stopped, no request, READY low at   pass, 6 s
-                               steps          step 160
-   request   ahb               abc pdr        no request while blocked                      proved, 1 s
-   request   ahb_negative      smtbmc, 20     the same, with the slave's request kept       fails at step 6
-                               steps          through ``rst_n``
-   request   release           smtbmc,        still blocked at the first edge after the     proved, 7 s
-                               induction, 90  load unit's reset
-                               steps
-   request   release_negative  smtbmc, 240    the same, with an ``hclk`` that may stop      fails at step 93
-                               steps
-   ========  ================  =============  ============================================  =================
+``hclk_rst_n`` falls at any time against ``hclk``, so a flop that reads it
+may take the fall at the first edge after it or miss it there. The ``ahb``
+tasks model this with ``tb/formal/reset_split.py``. Yosys writes the slave
+flat, with plain flops, and the script copies its next-state logic with
+``hclk_rst_n`` tied high. At the first edge that samples ``hclk_rst_n`` low
+after high, each flop bit takes the next state of either copy, a free choice
+per bit. At every other edge it takes the real one. A flop whose next state
+does not read ``hclk_rst_n`` gets the same value from both. In release 1.2
+only the first flop of the lane reset synchronizer reads it, so the slave
+sees the reset from F + 2 or F + 3. In the slave of release 1.1 the state,
+both requests, ``status_ready`` and the READY synchronizer read it, and a
+request flop can miss the reset that sends the state to ERROR.
 
-``abc pdr`` did not finish the ``release`` claim in 2 hours, and neither did a
-single ``request`` task that held the slave and the generator together. The
-induction succeeds at a depth of 68 steps (34 ticks).
+Each receiver is modelled at ``hclk`` edges as the specification's Register
+handshakes section gives it: it sees the request one or two edges late, arms
+only on a request seen low since its reset, acknowledges within two edges of
+being able to act, and lowers the acknowledge when it sees the request low.
+Its reset and READY are free inputs under the rules that the ``release``
+task proves for the real generator, sampled at ``hclk`` edges.
+
+.. table:: Claims of the request run
+
+   ======================  ========================================================
+   claim                   statement
+   ======================  ========================================================
+   blocked                 From the first edge by which every flop of the slave
+                           has seen ``hclk_rst_n`` low (F + 3) until an edge at
+                           which its READY synchronizer takes READY again.
+   requests (``ahb``)      Both requests are low while blocked.
+   completion (``ahb``)    ``ahb_hreadyout`` is never low for more than 16
+                           edges in a row, so every transfer ends, the first
+                           one after each lane reset included.
+   receivers               The load unit's and the engine's resets end only
+   (``release``)           while blocked (at their own first edge and at the
+                           next ``hclk`` edge), start only at an ``hclk`` edge
+                           that samples ``hclk_rst_n`` low, and are high with
+                           READY only at the first edge that samples them high.
+   ======================  ========================================================
+
+The tables below give the run of release 1.2 (``build/formal_verif``, 19 s in
+all). ``clkgen`` and ``load`` do not read the AHB slave and were not run again,
+so their rows come from run ``build/tbwork/formal/final``.
+
+.. table:: Formal tasks
+
+   ========  ==================  =============  ============================================  =================
+   run       task                engine         claim                                         result
+   ========  ==================  =============  ============================================  =================
+   clkgen    powerup             smtbmc, 162    both copies stopped at step 160               pass, 5 s
+                                 steps
+   clkgen    survivor            abc pdr        every generator output equal at every step    proved, 110 s
+   clkgen    negative            abc pdr        the same, with ``dac_rises`` from             fails at step 29
+                                                ``run & fr_phase``
+   load      survivor            abc pdr        every load output equal at every step         proved, 10 s
+   load      negative            abc pdr        the same, without the request rule            fails at step 7
+   request   powerup             smtbmc, 162    generator stopped, no request, READY low at   pass, 4 s
+                                 steps          step 160, no request from step 96
+   request   ahb                 abc pdr        requests and completion                       proved, 1 s
+   request   ahb_cover           smtbmc, 40     a transfer to each side ends with OKAY after  reached at
+                                 steps          a lane reset                                  step 16, 1 s
+   request   ahb_negative        smtbmc, 20     requests, with the slave's requests kept      fails at step 12
+                                 steps          through ``rst_n``
+   request   ahb_old             smtbmc, 20     requests, slave of release 1.1                fails at step 10
+                                 steps
+   request   ahb_old_completion  smtbmc, 48     completion, slave of release 1.1              fails at step 30
+                                 steps
+   request   ahb_old_control     abc pdr        requests and completion, slave of release     proved, 11 s
+                                                1.1 with every flop taking the reset at the
+                                                same edge
+   request   release             smtbmc,        receivers, and still blocked at each          proved, 13 s
+                                 induction,     receiver's first edge after its reset
+                                 140 steps
+   request   release_negative    smtbmc, 240    still blocked at each receiver's first edge,  fails at step 153
+                                 steps          with an ``hclk`` that may stop
+   ========  ==================  =============  ============================================  =================
+
+The counterexamples fail for the reasons stated. In ``ahb_old`` the state of
+the release 1.1 slave takes the reset at the first edge and goes to ERROR,
+while the request flop misses it and rises, and the request is never dropped
+again. In ``ahb_old_completion`` the same happens to the engine's request, the
+engine's receiver leaves reset without arming, and the next engine access
+waits in HS_WAIT until the bound. ``ahb_old_control`` shows that without the
+free choice the release 1.1 slave passes both claims, so the free choice alone
+makes its negatives fail. In ``ahb_negative`` the state goes to ERROR at the
+first edge that sees the reset and the request stays high. The release 1.1
+slave of these tasks is made by ``sed`` from the release 1.2 RTL, and Yosys
+proved it equivalent to the file of release 1.1 (``equiv_induct``, 289 of 289
+cells).
+
+Each of the three new release assertions was seen to fail on a bad input in a
+scratch run: READY and a receiver's reset overlap when READY may rise at any
+tick after the reset (step 32), and with an ``hclk`` reset synchronizer that
+``rst_n`` does not clear, a receiver's reset starts with ``hclk_rst_n`` high
+(step 36) and ends while not blocked (step 152).
+
+``abc pdr`` did not finish an earlier form of the ``release`` claim in 35
+minutes. The induction fails at 90 steps and passes at 140 (70 ticks).
 
 .. table:: Formal environment
 
@@ -453,18 +709,26 @@ induction succeeds at a depth of 68 steps (34 ticks).
    ``clk_dsp``     1.0 ns, two solver steps per tick
    ``hclk``        each level held 2 to 3 ns, any phase (``release``); free in
                    ``clkgen``, where it drives only the ``hclk`` reset
-                   synchronizer; the only clock of the ``ahb`` task
+                   synchronizer; the only clock of the ``ahb`` tasks
    ``rst_n``       low for the first 80 ticks, then any pulses of at least 3 ns
+   ``hclk_rst_n``  in the ``ahb`` tasks, low for the first five edges, then free,
+                   except that an edge that samples it low after high is followed
+                   by another that samples it low
    scan            ``scan_mode`` and ``scan_en`` low
-   AHB inputs      free at every step, ``ahb_hresetn`` and the answers of both
-                   handshake receivers included; in the ``ahb`` task the
-                   ``hclk`` side of ``rst_n`` and READY are free as well
-   READY           cleared by slice 0's reset copy, set at any later tick, which
-                   covers the end of the table clear
+   AHB inputs      free at every step, ``ahb_hresetn`` included; no request
+                   during the first five edges of the ``ahb`` tasks
+   receivers       the generator's reset copies (``release``); modelled at
+                   ``hclk`` edges as above (``ahb`` tasks)
+   READY           cleared by slice 0's reset copy, set at any tick from 32 ticks
+                   after the copy is released, which covers the end of the table
+                   clear at tick 34 (``release``); free under the receiver rules
+                   (``ahb`` tasks)
    load inputs     free in ``load``, request, address, data and reset included
    kit cells       behavioural models in ``tb/formal/cells.sv``
    ==============  ==============================================================
 
 The proofs say nothing about a start state other than all zeros, nor about
 ``hclk`` levels outside 2 to 3 ns or ``rst_n`` pulses under 3 ns, which the
-specification does not allow.
+specification does not allow. The receiver model of the ``ahb`` tasks is an
+abstraction at ``hclk`` edges: it allows any acknowledge delay up to the
+bound, but it is not the receivers' RTL.

@@ -221,10 +221,14 @@ def reset_timeline(resets, end_ps):
             previous.fall = fall
             t0 = max(t0, seen + (15 + 14) * TICK_PS)
         segment = Segment(t0, rise)
-        # hclk edges that see the hclk side of rst_n low
-        low_from = first_hclk_after(fall) if previous is not None else 0
-        low_to = first_hclk_after(rise) + 1
+        # hclk edges that see the slave's view of rst_n low, two edges behind
+        # hclk_rst_n because of the slave's own synchronizer
+        low_from = first_hclk_after(fall) + 2 if previous is not None else 0
+        low_to = first_hclk_after(rise) + 3
         segment.hclk_reset_edges = (low_from, low_to)
+
+        # the READY synchronizer needs two edges after the view is released
+        segment.ready_edge = max(segment.ready_edge, low_to + 3)
         segments.append(segment)
         previous = segment
     previous.stop = end_ps + TICK_PS
@@ -328,9 +332,9 @@ class Model:
     def ready_at(self, h0):
         """READY as an address phase at hclk edge h0 sees it.
 
-        READY is low from the first hclk edge that sees the hclk side of rst_n
-        asserted until the segment's ready edge, because the clk_dsp side is
-        in reset or clearing its tables all that time.
+        READY is low from the first hclk edge that sees the slave's view of
+        rst_n asserted until the segment's ready edge, because the clk_dsp side
+        is in reset or clearing its tables all that time.
         """
         ready = None
         for segment in self.segments:

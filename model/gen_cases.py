@@ -265,7 +265,23 @@ LOCAL_TARGETS = ("status", "id", "scratch")
 
 def refused_access(b, target):
     """The first access after rst_n, with the next transfer in the ERROR's second cycle."""
-    FIRST_ACCESSES[target](b, **({} if target in LOCAL_TARGETS else {"gap": 2}))
+    if target in LOCAL_TARGETS:
+        FIRST_ACCESSES[target](b)
+        return
+    gap = error_gap(b)
+    FIRST_ACCESSES[target](b, gap=gap).waits = gap - 1
+
+
+def error_gap(b):
+    """Edges from an address phase at the cursor to the end of its ERROR, when rst_n ends it.
+
+    An access is refused in its address phase when the slave already sees the
+    reset there. Otherwise it enters the handshake, and the first later edge
+    that sees the reset starts its ERROR.
+    """
+    low_from, _ = b.segments[-1].hclk_reset_edges
+    first = b.cursor if low_from <= b.cursor else max(low_from, b.cursor + 1)
+    return first + 2 - b.cursor
 
 
 # case files
@@ -685,8 +701,8 @@ def run_reset_both(out):
         b.adapt(1, 1, 2)
         b.wait_ns(500)
 
-    # First access after both: rst_n ends inside ahb_hresetn, or its hclk
-    # side is still asserted at the first edge after ahb_hresetn
+    # First access after both: rst_n ends inside ahb_hresetn, or the slave's
+    # view of it is asserted at the edge after the first address phase
     for target, rst_edge in (("status", 1), ("ctrl write", 5), ("table write", 5)):
         b.label(f"both first {target}")
         start = b.cursor + 2
@@ -761,6 +777,102 @@ def run_reset_handshake(out):
                 b.read(table_address(0, 2, 8))
             b.wait_ns(150)
     return finish(b, out, 300)
+
+
+# Fall points after an hclk edge: early (after the bench's settled sample at
+# 1 ns), midway, and 200 ps before the next edge
+RESPONSE_FALLS_PS = (1250, 2500, 4800)
+
+# name, address, write, write data, and whether the receiver answers ERROR.
+# The pattern read comes first, so that load mode is off and it gets ERROR.
+RESPONSE_ACCESSES = (
+    ("pattern read", pattern_address(1, 2, RESTRICTED[7], 3), False, 0, True),
+    ("ctrl write", ADDR_CTRL, True, 1, False),
+    ("gain write", ADDR_GAIN, True, 0x2468, False),
+    ("table read", table_address(1, 1, 6), False, 0, False),
+)
+
+
+def handshake_end(b, addr, write, error, h0):
+    """Completing edge of a handshake access whose address phase ends at edge h0, with no reset."""
+    side = decode(Op(h0, addr, write))
+    act = landing_ps(side, h0, b.segments)
+    if side == "engine" and write and 0x0400 <= addr <= 0x07FC:
+        act = table_slot_ps(act, b.segments)
+
+    # two synchronizer edges, then a cycle of OKAY, or two of ERROR
+    return first_hclk_after(act) + (3 if error else 2)
+
+
+def checked_access(b, addr, write=False, wdata=0, error=False):
+    """An access with no reset near it, its wait states checked."""
+    h0 = b.cursor
+    op = b.op(addr, write, wdata)
+    op.waits = handshake_end(b, addr, write, error, h0) - h0 - 1
+    return op
+
+
+def run_reset_response(out):
+    b = Builder("reset_response", 1301, "rst_n early, midway and late in each cycle of a handshake access")
+    b.scenario.plant_delay = 4
+    b.scenario.plant_position = 6
+    b.first_ready()
+    b.label("accesses with no reset")
+    for _, addr, write, wdata, error in RESPONSE_ACCESSES:
+        checked_access(b, addr, write, wdata, error)
+    b.write(ADDR_CTRL, 0)
+    for addr in (ADDR_CTRL, ADDR_GAIN):
+        first = b.cursor
+        checked_access(b, addr)
+        b.cursor = handshake_end(b, addr, False, False, first)
+        b.read(addr)
+
+    # Cycle 0 is the address phase and the last is the completing cycle. The
+    # next access to each side after the reset has its wait states checked.
+    falls = 0
+    completing = 0
+    for name, addr, write, wdata, error in RESPONSE_ACCESSES:
+        for point in RESPONSE_FALLS_PS:
+            cycle = 0
+            while True:
+                h0 = b.cursor
+                last = handshake_end(b, addr, write, error, h0) - h0
+                if cycle > last:
+                    break
+                b.label(f"{name} {cycle} +{point}")
+                b.op(addr, write, wdata)
+                b.cursor = h0 + cycle
+                b.reset(hclk_time(h0 + cycle - 1) + point)
+                b.ready_status()
+                checked_access(b, ADDR_CTRL)
+                checked_access(b, ADDR_GAIN)
+                falls += 1
+                completing += cycle == last
+                cycle += 1
+
+    # The same for a read that directly follows one to the same side, so that
+    # it waits in HS_PENDING for the first acknowledge to fall. The model does
+    # not time that wait, so the second read is of a register that does not
+    # change, and its cycles are taken up to 8.
+    for addr in (ADDR_CTRL, ADDR_GAIN):
+        for point in RESPONSE_FALLS_PS:
+            for cycle in range(9):
+                b.label(f"pending {addr:04x} {cycle} +{point}")
+                first = b.cursor
+                checked_access(b, addr)
+                h0 = handshake_end(b, addr, False, False, first)
+                b.cursor = h0
+                b.read(addr)
+                b.cursor = h0 + cycle
+                b.reset(hclk_time(h0 + cycle - 1) + point)
+                b.ready_status()
+                checked_access(b, ADDR_CTRL)
+                checked_access(b, ADDR_GAIN)
+                falls += 1
+    b.wait_ns(200)
+    model = finish(b, out, 300)
+    print(f"reset_response: {falls} rst_n falls, {completing} of them in the completing cycle")
+    return model
 
 
 def run_dr4(out):
@@ -905,8 +1017,8 @@ def run_reset_first(out):
     b.adapt(1, 1, 11)
     b.wait_ns(500)
 
-    # 3 ns rst_n with no hclk edge inside, so that the first edge after it
-    # is also the first edge that sees it
+    # 3 ns rst_n with no hclk edge inside, so that STATUS is read from the
+    # first edge after the fall, two edges before the slave sees it
     for offset in (350, 650, 1350, 1950):
         b.label(f"rst_n 3 ns at +{offset} ps")
         b.reset_from_cycle(offset, 3000)
@@ -1198,7 +1310,8 @@ def run_clip_guard(out):
     read_flag(1)
     b.wait_ns(100)
     b.reset_from_cycle(650, 3000)
-    b.read(ADDR_ADAPT, gap=2)
+    gap = error_gap(b)
+    b.read(ADDR_ADAPT, gap=gap).waits = gap - 1
     b.status_until_ready()
     read_flag(0)
     read_watched()
@@ -1250,6 +1363,7 @@ RUNS = {
     "reset_both": run_reset_both,
     "reset_random": run_reset_random,
     "reset_handshake": run_reset_handshake,
+    "reset_response": run_reset_response,
     "dr4_delay": run_dr4,
     "dr6_slots": run_dr6,
     "load_errors": run_load_errors,

@@ -8,8 +8,8 @@ module tb_helvite_dpd;
   localparam int MAX_FRAMER = 1 << 16;
   localparam int MAX_MONITOR = 1 << 16;
   localparam int MAX_OPS = 1 << 14;
-  localparam int MAX_SEGMENTS = 64;
-  localparam int MAX_EVENTS = 256;
+  localparam int MAX_SEGMENTS = 128;
+  localparam int MAX_EVENTS = 512;
   localparam int MAX_LABELS = 256;
   localparam longint NONE = -1;
   // cell models may add a few ps on the forwarded clocks
@@ -17,6 +17,13 @@ module tb_helvite_dpd;
   // Forwarded clocks are judged only once the power-up rst_n has acted, because
   // a random start state may pulse them before the sequencer sees hold.
   localparam longint SETTLE_PS = 20000;
+  localparam longint HCLK_PS = 5000;
+  // The netlist's outputs are taken as settled 1 ns after an hclk edge, and
+  // probed 50 ps after an rst_n fall and 50 ps before the next edge.
+  localparam longint OUTPUT_SETTLE_PS = 1000;
+  localparam longint PROBE_PS = 50;
+  // No transfer of the cases waits this long, so a longer one is a hang.
+  localparam int MAX_WAITS = 12;
 
   // ports
   logic         clk_dsp;
@@ -445,6 +452,8 @@ module tb_helvite_dpd;
   int  data_op;
   int  ops_done;
   int  ops_error;
+  int  longest_waits;
+  int  hung_op;
   bit  previous_ready;
   bit  previous_resp;
   longint edge_index;
@@ -452,6 +461,10 @@ module tb_helvite_dpd;
 
   function automatic longint op_cycle(int n);
     return longint'(ops[n][127:96]);
+  endfunction
+
+  function automatic string op_kind(int n);
+    return ops[n][64] ? "write" : "read";
   endfunction
 
   task automatic drive_address(int n);
@@ -479,13 +492,14 @@ module tb_helvite_dpd;
     expected_resp = control[5:4];
     ops_done++;
     if (resp) ops_error++;
+    if (waits > longint'(longest_waits)) longest_waits = int'(waits);
     if (control[11] && waits != longint'(control[15:12])) begin
       fail($sformatf("transfer %0d (%s %04x at hclk %0d): %0d wait states, expected %0d", n,
-                     control[0] ? "write" : "read", ops[n][95:80], op_cycle(n), waits, control[15:12]));
+                     op_kind(n), ops[n][95:80], op_cycle(n), waits, control[15:12]));
     end
     if (expected_resp != 2'd2 && resp != expected_resp[0]) begin
       fail($sformatf("transfer %0d (%s %04x at hclk %0d): response %0d, expected %0d", n,
-                     control[0] ? "write" : "read", ops[n][95:80], op_cycle(n), resp, expected_resp));
+                     op_kind(n), ops[n][95:80], op_cycle(n), resp, expected_resp));
     end
     if (resp && !(previous_resp && !previous_ready)) begin
       fail($sformatf("transfer %0d: ERROR without its first cycle", n));
@@ -511,6 +525,8 @@ module tb_helvite_dpd;
     data_op = -1;
     ops_done = 0;
     ops_error = 0;
+    longest_waits = 0;
+    hung_op = -1;
     previous_ready = 1;
     previous_resp = 0;
     edge_index = 0;
@@ -542,6 +558,11 @@ module tb_helvite_dpd;
           complete(data_op, resp, rdata, edge_index - data_edge - 1);
           data_op = -1;
         end
+        if (data_op >= 0 && data_op != hung_op && edge_index - data_edge > longint'(MAX_WAITS)) begin
+          fail($sformatf("transfer %0d (%s %04x at hclk %0d): no response after %0d wait states", data_op,
+                         op_kind(data_op), ops[data_op][95:80], op_cycle(data_op), MAX_WAITS));
+          hung_op = data_op;
+        end
         if (address_op >= 0 && ready) begin
           if (op_cycle(address_op) != edge_index) begin
             fail($sformatf("transfer %0d issued at hclk %0d, scheduled for %0d: bus busy", address_op,
@@ -572,6 +593,60 @@ module tb_helvite_dpd;
     end
   end
 
+  // HREADYOUT and HRESP held between hclk edges when rst_n falls
+  logic   settled_ready;
+  logic   settled_resp;
+  longint hclk_edge_ps = NONE;
+  longint settled_ps = NONE;
+  int     falls_judged;
+  int     falls_near_edge;
+
+  task automatic start_probes();
+    falls_judged = 0;
+    falls_near_edge = 0;
+  endtask
+
+  task automatic probe_outputs(input longint fall_ps, input logic ready, input logic resp, input string when);
+    if (ahb_hreadyout !== ready || ahb_hresp !== resp) begin
+      fail($sformatf("rst_n fell %0d ps after an hclk edge: HREADYOUT %b HRESP %b %s, %b %b after the edge",
+                     fall_ps - hclk_edge_ps, ahb_hreadyout, ahb_hresp, when, ready, resp));
+    end
+  endtask
+
+  always @(posedge hclk) begin
+    hclk_edge_ps = longint'($time);
+    settled_ps = NONE;
+    #(OUTPUT_SETTLE_PS);
+    settled_ready = ahb_hreadyout;
+    settled_resp = ahb_hresp;
+    settled_ps = longint'($time);
+  end
+
+  always @(negedge rst_n) begin
+    longint fall_ps;
+    longint next_edge_ps;
+    logic ready;
+    logic resp;
+    fall_ps = longint'($time);
+    if (now_ps() >= SETTLE_PS) begin
+      if (settled_ps == NONE || fall_ps <= settled_ps) begin
+        falls_near_edge++;
+      end
+      else begin
+        ready = settled_ready;
+        resp = settled_resp;
+        next_edge_ps = hclk_edge_ps + HCLK_PS;
+        if (fall_ps + PROBE_PS < next_edge_ps - PROBE_PS) begin
+          #(PROBE_PS);
+          probe_outputs(fall_ps, ready, resp, "just after the fall");
+        end
+        #(next_edge_ps - PROBE_PS - longint'($time));
+        probe_outputs(fall_ps, ready, resp, "just before the next edge");
+        falls_judged++;
+      end
+    end
+  end
+
   // run one case from base_ps to its end
   task automatic run_case(input string name);
     load_case(name);
@@ -582,6 +657,7 @@ module tb_helvite_dpd;
     start_dac();
     start_widths();
     start_master();
+    start_probes();
     fork
       run_resets();
       run_labels();
@@ -599,6 +675,8 @@ module tb_helvite_dpd;
     end
     $display("checked %0d dac words (%0d mismatches), %0d transfers (%0d ERROR responses)", dac_checked,
              dac_mismatches, ops_done, ops_error);
+    $display("longest transfer %0d wait states; rst_n falls: %0d judged between hclk edges, %0d within %0d ps after one",
+             longest_waits, falls_judged, falls_near_edge, OUTPUT_SETTLE_PS);
     if (config_data[11] != NONE && stream_first_ps != NONE && stream_last_ps != NONE) begin
       real samples;
       samples = 16.0 * real'(config_data[12] - config_data[11]) / ((stream_last_ps - stream_first_ps) / 1000.0);

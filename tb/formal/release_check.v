@@ -1,4 +1,4 @@
-// End of the load unit's reset against the AHB block: stimulus and property
+// End of the receivers' resets against the AHB block: stimulus and properties
 
 `include "state.svh"
 
@@ -62,7 +62,9 @@ module release_check (
   end
 
   wire         clk_dsp_root;
+  wire         clk_dac_root;
   wire         load_reset;
+  wire         engine_reset;
   wire         slice_reset;
   wire         hclk_rst_n;
   wire [106:0] clkgen_state;
@@ -72,42 +74,83 @@ module release_check (
     .rst_n       (rst_n),
     .hclk        (hclk),
     .clk_dsp_root(clk_dsp_root),
+    .clk_dac_root(clk_dac_root),
     .load_reset  (load_reset),
+    .engine_reset(engine_reset),
     .slice_reset (slice_reset),
     .hclk_rst_n  (hclk_rst_n),
     .clkgen_state(clkgen_state)
   );
 
   // READY as the replica gives it: cleared by its reset copy, then set at
-  // any later tick, which includes the end of the table clear
-  reg tables_ready = 1'b0;
+  // any tick from 32 ticks after the copy is released, which includes the
+  // end of the table clear at tick 34. Without the wait, READY could rise
+  // between two rst_n pulses that the receivers' resets leave only for a few
+  // ticks, which the replica never does.
+  reg [5:0] released_ticks = 6'd0;
+  reg       tables_ready = 1'b0;
 
   always @(posedge clk_dsp_root) begin
     if (slice_reset) begin
-      tables_ready <= 1'b0;
-    end else if (ready_rises) begin
-      tables_ready <= 1'b1;
+      released_ticks <= 6'd0;
+      tables_ready   <= 1'b0;
+    end else begin
+      if (released_ticks != 6'd63) begin
+        released_ticks <= released_ticks + 6'd1;
+      end
+      if (ready_rises && released_ticks >= 6'd32) begin
+        tables_ready <= 1'b1;
+      end
     end
   end
 
-  // The slave's request is blocked as the ahb task proves it
-  reg blocked = 1'b1;
+  // The slave's requests are blocked as the ahb task proves it: from the
+  // third edge after one that samples hclk_rst_n low, until an edge at which
+  // the slave's READY synchronizer takes READY high
+  reg [2:0] reset_samples = 3'b000;
+  reg       blocked = 1'b1;
 
   always @(posedge hclk) begin
-    if (!hclk_rst_n) begin
-      blocked <= 1'b1;
-    end else if (tables_ready) begin
+    reset_samples <= {reset_samples[1:0], hclk_rst_n};
+    if (tables_ready && reset_samples[1]) begin
       blocked <= 1'b0;
+    end else if (!reset_samples[2]) begin
+      blocked <= 1'b1;
     end
   end
 
-  // Still blocked at the first edge after the load unit's reset
+  // Still blocked at the first edge after each receiver's reset
   reg load_reset_seen = 1'b1;
+  reg engine_reset_seen = 1'b1;
   reg late_release = 1'b0;
+  reg late_engine_release = 1'b0;
 
   always @(posedge clk_dsp_root) begin
     load_reset_seen <= load_reset;
     late_release    <= load_reset_seen && !load_reset && !blocked;
+  end
+
+  always @(posedge clk_dac_root) begin
+    engine_reset_seen   <= engine_reset;
+    late_engine_release <= engine_reset_seen && !engine_reset && !blocked;
+  end
+
+  // The receivers' resets and READY as the ahb task assumes them, sampled
+  // at hclk edges: a reset rises at an edge that samples hclk_rst_n low,
+  // falls only while blocked, and is high with READY only at the first edge
+  // that samples it high
+  reg [1:0] resets_sampled = 2'b11;
+  reg       entry_without_reset = 1'b0;
+  reg       exit_unblocked = 1'b0;
+  reg       ready_in_reset = 1'b0;
+
+  always @(posedge hclk) begin
+    resets_sampled      <= {load_reset, engine_reset};
+    entry_without_reset <= ((!resets_sampled[1] && load_reset) || (!resets_sampled[0] && engine_reset))
+                           && hclk_rst_n;
+    exit_unblocked      <= ((resets_sampled[1] && !load_reset) || (resets_sampled[0] && !engine_reset))
+                           && !blocked;
+    ready_in_reset      <= tables_ready && ((load_reset && resets_sampled[1]) || (engine_reset && resets_sampled[0]));
   end
 
   always @* begin
@@ -118,6 +161,12 @@ module release_check (
       assume (low_steps >= 4'd6);
     end
     assert (!late_release);
+    assert (!late_engine_release);
+`ifndef STOPPING_HCLK
+    assert (!entry_without_reset);
+    assert (!exit_unblocked);
+    assert (!ready_in_reset);
+`endif
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Clock generator as the top wires it, for the end of the load unit's reset
+// Clock generator as the top wires it, for the end of the receivers' resets
 
 `include "state.svh"
 
@@ -7,7 +7,9 @@ module release_env (
   input  logic         rst_n,
   input  logic         hclk,
   output logic         clk_dsp_root,
+  output logic         clk_dac_root,
   output logic         load_reset,
+  output logic         engine_reset,
   output logic         slice_reset,
   output logic         hclk_rst_n,
   output logic [106:0] clkgen_state
@@ -17,7 +19,7 @@ module release_env (
   localparam int DAC_RESETS = 6;
   localparam int FR_RESETS  = 2;
 
-  logic                  clk_dac_root, clk_dac_gated, clk_fr_root;
+  logic                  clk_dac_gated, clk_fr_root;
   logic [DSP_RESETS-1:0] dsp_reset;
   logic [DAC_RESETS-1:0] dac_reset;
   logic [FR_RESETS-1:0]  fr_reset;
@@ -49,8 +51,10 @@ module release_env (
     .dac_clk      (dac_clk)
   );
 
-  // The load unit's copy, and slice 0's, whose replica gives READY
+  // The load unit's copy, the engine's, and slice 0's, whose replica gives
+  // READY
   assign load_reset   = dsp_reset[3];
+  assign engine_reset = dac_reset[5];
   assign slice_reset  = dsp_reset[4];
   assign clkgen_state = `CLKGEN_STATE(u_clkgen);
 

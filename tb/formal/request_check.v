@@ -108,9 +108,13 @@ module request_check (
   wire start_state = clkgen_state == `CLKGEN_STOPPED && requests == 2'b00 && !tables_ready;
 
   // From all zeros, 80 ticks of rst_n low with any AHB traffic reach the
-  // state that the release and ahb tasks start from
+  // state that the release and ahb tasks start from, with no request over
+  // the last 32 ns of it (at least five hclk edges)
   always @* begin
     assume (!rst_n);
+    if (step_count >= 8'd96 && step_count <= 8'd160) begin
+      assert (requests == 2'b00);
+    end
     if (step_count == 8'd160) begin
       assert (start_state);
     end
