@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Each finding below names
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Findings DR-1 to
 DR-11 come from the first round, DR-12 to DR-14 from a second reading of the
-plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 to DR-27 from the detailed routes, post-route changes and whole runs of the current flow. Rows ECO-1 to ECO-23, for the clip guard of release 1.1, are in section Release 1.1: clip guard. Test names are runs of the top-level testbench (``+test=NAME``).
+plan, DR-15 to DR-23 from reading the routed design and its records, DR-24 to DR-27 from the detailed routes, post-route changes and whole runs of the current flow, and DR-28 and DR-29 from reading release 1.1 against the AHB-Lite rules and the outline requirement. Rows ECO-1 to ECO-23, for the clip guard of release 1.1, are in section Release 1.1: clip guard. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -152,6 +152,16 @@ plan, DR-15 to DR-23 from reading the routed design and its records, and DR-24 t
      - medium
      - ABC runs on one thread in synthesis, and the design is sorted by name after ABC and before renaming.
      - Two syntheses in two checkouts wrote byte-identical netlists, and the floorplan and placement that followed were byte-identical too (run ``signoff_ninth``'s record).
+   * - DR-28
+     - The AHB slave read the hclk side of ``rst_n``, which ``rst_n`` clears at any time, as data: in the HS_WAIT outputs, the state, both request flops and READY. A fall in the completing cycle of a handshake access turned an OKAY already driven into ERROR between ``hclk`` edges, and a fall inside a setup window could put the state in ERROR while a request flop kept its 1, so that the receiver never acted again and the next access to that side hung.
+     - high
+     - The slave takes the hclk side of ``rst_n`` through a two-flop synchronizer of its own, whose first flop is its only reader. Outputs, state, READY and requests read the synchronizer's output, and both requests drop at every edge that sees it low.
+     - Bench case ``reset_response`` (120 falls at three points in every cycle of five handshake accesses, outputs held to their settled values between edges, a 12-wait-state bound), which the slave of release 1.1 fails. Formal run ``request``: a free choice per flop at the edge that samples the fall, proved for the slave of release 1.2, counterexamples for that of release 1.1 (``ahb_old``, ``ahb_old_completion``).
+   * - DR-29
+     - The outline that the neighbours see is the die, but only the core was 5:1: the die of releases 1.0 and 1.1 was 453.87 x 94.23 um (4.817:1), and the floorplan and utilization checks measured the core.
+     - medium
+     - Release 1.2 is laid out on a die of 461.808 x 92.61 um (4.987:1, 42,768 um2, inside the frozen area), 327 rows high. Both own checks measure the die's aspect, and sign-off judges it as a goal.
+     - Sign-off goal ``die_aspect`` in the release run of 1.2 (``runs/signoff_twelfth.rst``), ``make ci-flow`` (floorplan check) and ``make targets-check``.
 
 Release 1.1: clip guard
 -----------------------
@@ -175,6 +185,13 @@ the frozen check. The first ECO layout had failed ``gatesim``, ``equiv`` and
 ``rtl`` through the failure that ECO-2 names: 11 master-entry clock gates
 kept enables that missed table writes (runs/eco_clip_guard.rst, section
 Diagnosis).
+
+Release 1.2 carries the clip guard in the main RTL and is laid out anew, so
+the rows below on the ECO's layout (the frozen check, the cells added and the
+logic difference) describe release 1.1 only. The specification no longer
+claims that the design with ``CLIP`` at 0 behaves as release 1.0 cycle for
+cycle, because release 1.2 differs from 1.0 at the AHB ports around ``rst_n``
+(DR-28), so ECO-7 applies to release 1.1 alone.
 
 .. list-table:: Risks named by the change request
    :header-rows: 1
@@ -263,7 +280,7 @@ Diagnosis).
      - ``rst_n`` in mid-traffic, and the four-state start-up of the guard's register, which has no reset.
      - low
      - No change. The guard's register is used only for an update that would be made (ECO-8).
-     - Part "rst_n with CLIP on", with ``rst_n`` while skips set the flag and an ``ADAPT`` read in the first ``hclk`` cycle after it. The project's four-state simulation runs on the RTL of release 1.0 only, so the four-state start-up of release 1.1 is open.
+     - Part "rst_n with CLIP on", with ``rst_n`` while skips set the flag and an ``ADAPT`` read in the first ``hclk`` cycle after it. The project's four-state simulation ran on the RTL of release 1.0 only, so the four-state start-up of release 1.1 is open. It runs on the RTL of release 1.2, which contains the guard, and passes (``make check-fourstate`` in run ``signoff_twelfth``).
    * - ECO-16
      - A new register with a reset behind an inferred clock gate would miss its reset while the gate is closed (DR-16).
      - low

@@ -16,14 +16,10 @@ Helvite-DPD interface.
 
 This guide tells you how to place, connect and time release 1.2 of the block
 in a chip. Every figure in its tables is written by ``make handoff`` and copied
-here by ``make handoff-doc``. The tables below still hold the figures of
-release 1.1, which was laid out on a die of 453.87 x 94.23 um. They come from
-the final database of run ``signoff_tenth``, extracted with the final stage's
-commands, and from the sign-off run of the same run, which judged that same
-database and gave SIGNOFF PASS. They are to be written again from the
-signed-off layout of release 1.2, and until then the pins, straps, chains,
-timing and power that they give are not those of release 1.2. Each table names
-its source again.
+here by ``make handoff-doc``. The figures shown come from the final database
+of run ``signoff_twelfth``, extracted with the final stage's commands, and
+from the sign-off run of the same run, which judged that same database and
+gave SIGNOFF PASS. Each table names its source again.
 
 Release 1.0 lacks the clip guard (Helvite-DPD specification, section Clip
 guard), so its ``ADAPT`` has no CLIP (bit 16) or CLIPPED (bit 24), and both
@@ -98,88 +94,88 @@ Ports
 
 .. figures: ports
 
-Pins of the final database of run signoff_tenth (6_final.odb and 6_final.spef,
-sha256 b159b4e86636). Offsets are in um from the west end (north and south
-sides) or from the south end (east and west sides) of the outline, to the
-middle of the pin.
+Pins of the final database of run signoff_twelfth (6_final.odb and
+6_final.spef, sha256 e84f6005c547). Offsets are in um from the west end (north
+and south sides) or from the south end (east and west sides) of the outline, to
+the middle of the pin.
 
 .. table:: Signal pins
 
    =====================  ===  =====  =====  ==================  ========
    ports                  dir  side   layer  offset um           pitch um
    =====================  ===  =====  =====  ==================  ========
-   ``ahb_haddr[0:15]``    in   east   M4     2.604 to 16.236     0.909
-   ``ahb_hburst[0:2]``    in   east   M4     17.148 to 18.972    0.912
-   ``ahb_hprot[0:3]``     in   east   M4     19.884 to 22.572    0.896
-   ``ahb_hrdata[0:25]``   out  east   M4     23.484 to 46.188    0.908
-   ``hclk``               in   east   M4     47.100              -
-   ``ahb_hrdata[26:31]``  out  east   M4     48.012 to 52.572    0.912
-   ``ahb_hready``         in   east   M4     53.484              -
-   ``ahb_hreadyout``      out  east   M4     54.396              -
-   ``ahb_hresetn``        in   east   M4     55.308              -
-   ``ahb_hresp``          out  east   M4     56.220              -
-   ``ahb_hsel``           in   east   M4     57.084              -
-   ``ahb_hsize[0:2]``     in   east   M4     57.996 to 59.820    0.912
-   ``ahb_htrans[0:1]``    in   east   M4     60.732 to 61.644    0.912
-   ``ahb_hwdata[0:31]``   in   east   M4     62.556 to 90.684    0.907
-   ``ahb_hwrite``         in   east   M4     91.596              -
-   ``scan_in[0]``         in   north  M5     9.612               -
-   ``scan_out[0]``        out  north  M5     24.540              -
-   ``scan_in[1]``         in   north  M5     39.420              -
-   ``scan_out[1]``        out  north  M5     54.348              -
-   ``scan_in[2]``         in   north  M5     69.228              -
-   ``scan_out[2]``        out  north  M5     84.156              -
-   ``scan_in[3]``         in   north  M5     99.036              -
-   ``scan_out[3]``        out  north  M5     113.964             -
-   ``scan_in[4]``         in   north  M5     128.844             -
-   ``scan_out[4]``        out  north  M5     143.772             -
-   ``scan_in[5]``         in   north  M5     158.652             -
-   ``scan_out[5]``        out  north  M5     173.580             -
-   ``scan_in[6]``         in   north  M5     188.508             -
-   ``scan_out[6]``        out  north  M5     203.388             -
-   ``scan_in[7]``         in   north  M5     218.316             -
-   ``scan_out[7]``        out  north  M5     233.196             -
-   ``fr_data[0:31]``      in   north  M5     242.748 to 248.364  0.181
-   ``fr_clk``             out  north  M5     248.556             -
-   ``fr_strobe``          in   north  M5     248.748             -
-   ``fr_data[32:63]``     in   north  M5     248.940 to 254.556  0.181
-   ``scan_in[8]``         in   north  M5     262.764             -
-   ``scan_out[8]``        out  north  M5     274.956             -
-   ``scan_in[9]``         in   north  M5     287.148             -
-   ``scan_out[9]``        out  north  M5     299.340             -
-   ``scan_in[10]``        in   north  M5     311.532             -
-   ``scan_out[10]``       out  north  M5     323.724             -
-   ``scan_in[11]``        in   north  M5     335.916             -
-   ``scan_out[11]``       out  north  M5     348.108             -
-   ``scan_in[12]``        in   north  M5     360.300             -
-   ``scan_out[12]``       out  north  M5     372.492             -
-   ``scan_in[13]``        in   north  M5     384.684             -
-   ``scan_out[13]``       out  north  M5     396.828             -
-   ``scan_in[14]``        in   north  M5     409.020             -
-   ``scan_out[14]``       out  north  M5     421.212             -
-   ``scan_in[15]``        in   north  M5     433.404             -
-   ``scan_out[15]``       out  north  M5     445.596             -
-   ``dac_data[0:63]``     out  south  M5     73.980 to 129.372   0.879
-   ``dac_data[64:127]``   out  south  M5     168.156 to 223.356  0.876
-   ``scan_mode``          in   south  M5     246.732             -
-   ``rst_n``              in   south  M5     247.692             -
-   ``clk_dsp``            in   south  M5     248.652             -
-   ``dac_clk``            out  south  M5     249.612             -
-   ``scan_en``            in   south  M5     250.572             -
-   ``dac_data[128:191]``  out  south  M5     273.996 to 329.388  0.879
-   ``dac_data[192:255]``  out  south  M5     368.172 to 423.132  0.872
-   ``mon_data[0:11]``     in   west   M4     30.540 to 60.924    2.762
-   ``mon_clk``            out  west   M4     63.708              -
+   ``ahb_haddr[0:15]``    in   east   M4     2.604 to 15.996     0.893
+   ``ahb_hburst[0:2]``    in   east   M4     16.860 to 18.636    0.888
+   ``ahb_hprot[0:3]``     in   east   M4     19.548 to 22.236    0.896
+   ``ahb_hrdata[0:25]``   out  east   M4     23.100 to 45.420    0.893
+   ``hclk``               in   east   M4     46.284              -
+   ``ahb_hrdata[26:31]``  out  east   M4     47.196 to 51.660    0.893
+   ``ahb_hready``         in   east   M4     52.524              -
+   ``ahb_hreadyout``      out  east   M4     53.436              -
+   ``ahb_hresetn``        in   east   M4     54.348              -
+   ``ahb_hresp``          out  east   M4     55.212              -
+   ``ahb_hsel``           in   east   M4     56.124              -
+   ``ahb_hsize[0:2]``     in   east   M4     56.988 to 58.812    0.912
+   ``ahb_htrans[0:1]``    in   east   M4     59.676 to 60.588    0.912
+   ``ahb_hwdata[0:31]``   in   east   M4     61.452 to 89.100    0.892
+   ``ahb_hwrite``         in   east   M4     90.012              -
+   ``scan_in[0]``         in   north  M5     9.756               -
+   ``scan_out[0]``        out  north  M5     24.972              -
+   ``scan_in[1]``         in   north  M5     40.188              -
+   ``scan_out[1]``        out  north  M5     55.356              -
+   ``scan_in[2]``         in   north  M5     70.572              -
+   ``scan_out[2]``        out  north  M5     85.788              -
+   ``scan_in[3]``         in   north  M5     100.956             -
+   ``scan_out[3]``        out  north  M5     116.172             -
+   ``scan_in[4]``         in   north  M5     131.388             -
+   ``scan_out[4]``        out  north  M5     146.604             -
+   ``scan_in[5]``         in   north  M5     161.772             -
+   ``scan_out[5]``        out  north  M5     176.988             -
+   ``scan_in[6]``         in   north  M5     192.204             -
+   ``scan_out[6]``        out  north  M5     207.420             -
+   ``scan_in[7]``         in   north  M5     222.588             -
+   ``scan_out[7]``        out  north  M5     237.804             -
+   ``fr_data[0:31]``      in   north  M5     247.500 to 253.116  0.181
+   ``fr_clk``             out  north  M5     253.308             -
+   ``fr_strobe``          in   north  M5     253.500             -
+   ``fr_data[32:63]``     in   north  M5     253.692 to 259.308  0.181
+   ``scan_in[8]``         in   north  M5     267.612             -
+   ``scan_out[8]``        out  north  M5     279.996             -
+   ``scan_in[9]``         in   north  M5     292.380             -
+   ``scan_out[9]``        out  north  M5     304.764             -
+   ``scan_in[10]``        in   north  M5     317.148             -
+   ``scan_out[10]``       out  north  M5     329.532             -
+   ``scan_in[11]``        in   north  M5     341.964             -
+   ``scan_out[11]``       out  north  M5     354.348             -
+   ``scan_in[12]``        in   north  M5     366.732             -
+   ``scan_out[12]``       out  north  M5     379.116             -
+   ``scan_in[13]``        in   north  M5     391.500             -
+   ``scan_out[13]``       out  north  M5     403.884             -
+   ``scan_in[14]``        in   north  M5     416.268             -
+   ``scan_out[14]``       out  north  M5     428.652             -
+   ``scan_in[15]``        in   north  M5     441.084             -
+   ``scan_out[15]``       out  north  M5     453.468             -
+   ``dac_data[0:63]``     out  south  M5     75.084 to 132.156   0.906
+   ``dac_data[64:127]``   out  south  M5     170.988 to 228.060  0.906
+   ``scan_mode``          in   south  M5     251.484             -
+   ``rst_n``              in   south  M5     252.444             -
+   ``clk_dsp``            in   south  M5     253.404             -
+   ``dac_clk``            out  south  M5     254.364             -
+   ``scan_en``            in   south  M5     255.324             -
+   ``dac_data[128:191]``  out  south  M5     278.748 to 335.628  0.903
+   ``dac_data[192:255]``  out  south  M5     374.412 to 431.100  0.900
+   ``mon_data[0:11]``     in   west   M4     30.012 to 59.868    2.714
+   ``mon_clk``            out  west   M4     62.604              -
    =====================  ===  =====  =====  ==================  ========
 
 .. table:: Supply pins, straps across the whole outline
 
-   =======  =====  ======  ============================================================
+   =======  =====  ======  =====================================================
    net      layer  straps  strap centres y um
-   =======  =====  ======  ============================================================
+   =======  =====  ======  =====================================================
    ``VDD``  M8     8       7.36, 18.16, 28.96, 39.76, 50.56, 61.36, 72.16, 82.96
-   ``VSS``  M8     9       4.16, 14.96, 25.76, 36.56, 47.36, 58.16, 68.96, 79.76, 90.56
-   =======  =====  ======  ============================================================
+   ``VSS``  M8     8       4.16, 14.96, 25.76, 36.56, 47.36, 58.16, 68.96, 79.76
+   =======  =====  ======  =====================================================
 
 .. end figures
 
@@ -199,8 +195,8 @@ gated copy of ``clk_dac``. In scan shift every root selects ``clk_dsp``.
 .. figures: clocks
 
 Latency from the clock port to the register and SRAM clock pins, early / mean /
-late, in ps, from the final database of run signoff_tenth (6_final.odb and
-6_final.spef, sha256 b159b4e86636), functional mode. The mean is the one the
+late, in ps, from the final database of run signoff_twelfth (6_final.odb and
+6_final.spef, sha256 e84f6005c547), functional mode. The mean is the one the
 port budgets count from.
 
 .. table:: Insertion delay by corner
@@ -208,11 +204,11 @@ port budgets count from.
    =================  ===============  ===============  ===============  ====
    clock              SS               TT               FF               pins
    =================  ===============  ===============  ===============  ====
-   ``clk_dsp``        25 / 291 / 334   19 / 226 / 260   16 / 193 / 224   9178
-   ``clk_dac``        290 / 343 / 391  220 / 266 / 304  184 / 226 / 258  1184
-   ``clk_dac_gated``  285 / 323 / 369  215 / 243 / 279  177 / 201 / 231  71
-   ``clk_fr``         276 / 304 / 331  211 / 230 / 250  175 / 192 / 210  78
-   ``hclk``           113 / 140 / 178  84 / 105 / 132   69 / 86 / 110    136
+   ``clk_dsp``        24 / 294 / 343   18 / 229 / 269   16 / 196 / 233   9178
+   ``clk_dac``        290 / 332 / 375  221 / 257 / 291  184 / 217 / 247  1184
+   ``clk_dac_gated``  273 / 313 / 366  205 / 235 / 277  169 / 194 / 230  71
+   ``clk_fr``         267 / 300 / 327  206 / 228 / 248  174 / 190 / 205  78
+   ``hclk``           114 / 141 / 177  84 / 104 / 131   69 / 86 / 108    138
    =================  ===============  ===============  ===============  ====
 
 .. end figures
@@ -224,20 +220,20 @@ trees, so their delay from ``clk_dsp`` includes the divider and the tree.
 
 Rising edge of each forwarded clock at its pin after the rising edge of
 ``clk_dsp`` at its pin, early to late with the constraints' derates, in ps,
-from the final database of run signoff_tenth (6_final.odb and 6_final.spef,
-sha256 b159b4e86636).
+from the final database of run signoff_twelfth (6_final.odb and 6_final.spef,
+sha256 e84f6005c547).
 
 .. table:: Forwarded clocks
 
    ===========  =====  ==============  ==============  ==============
    clock        mode   SS              TT              FF
    ===========  =====  ==============  ==============  ==============
-   ``dac_clk``  func   256.4 to 297.5  186.2 to 215.4  148.6 to 171.2
-   ``dac_clk``  shift  205.5 to 238.2  148.7 to 171.7  118.1 to 135.9
-   ``fr_clk``   func   332.4 to 385.4  247.0 to 285.7  200.9 to 231.5
-   ``fr_clk``   shift  279.3 to 323.5  208.0 to 240.2  169.4 to 194.9
-   ``mon_clk``  func   329.8 to 382.1  249.0 to 288.0  205.4 to 236.7
-   ``mon_clk``  shift  276.7 to 320.2  210.0 to 242.5  173.9 to 200.2
+   ``dac_clk``  func   255.6 to 296.8  185.8 to 215.2  148.4 to 171.2
+   ``dac_clk``  shift  204.6 to 237.2  148.2 to 171.3  117.9 to 135.7
+   ``fr_clk``   func   331.6 to 384.5  246.8 to 285.5  200.9 to 231.6
+   ``fr_clk``   shift  280.3 to 324.4  208.9 to 241.2  170.2 to 195.7
+   ``mon_clk``  func   323.0 to 374.7  243.1 to 281.6  199.9 to 230.9
+   ``mon_clk``  shift  271.7 to 314.6  205.3 to 237.3  169.2 to 195.0
    ===========  =====  ==============  ==============  ==============
 
 .. end figures
@@ -300,16 +296,16 @@ the pins, after the forwarded clock edge that launches it at its pin. For
 ``dac_data``, how long before the next ``dac_clk`` edge each word is valid /
 how long after that edge it is held, at the pins. All in ps, with the block's
 uncertainty, from the budgets and the slack on the final database of run
-signoff_tenth (6_final.odb and 6_final.spef, sha256 b159b4e86636).
+signoff_twelfth (6_final.odb and 6_final.spef, sha256 e84f6005c547).
 
 .. table:: Source-synchronous windows at the pins
 
    ==========================  ===========  ============  ===========  ===========
    ports                       clock        SS            TT           FF
    ==========================  ===========  ============  ===========  ===========
-   ``fr_data``, ``fr_strobe``  ``fr_clk``   -131 to 3659  -80 to 3737  -51 to 3775
-   ``mon_data``                ``mon_clk``  -135 to 3657  -88 to 3730  -57 to 3770
-   ``dac_data``                ``dac_clk``  1434 / 182    1589 / 133   1679 / 105
+   ``fr_data``, ``fr_strobe``  ``fr_clk``   -136 to 3655  -85 to 3733  -54 to 3772
+   ``mon_data``                ``mon_clk``  -142 to 3652  -94 to 3718  -62 to 3757
+   ``dac_data``                ``dac_clk``  1448 / 186    1596 / 136   1683 / 107
    ==========================  ===========  ============  ===========  ===========
 
 .. end figures
@@ -344,7 +340,7 @@ if you don't), and load only that corner's libraries and the matching SPEF:
 
 Read this way, the netlist gives the same slack as the database with the
 project's constraints, and in functional mode the same worst slack at SS, TT
-and FF as sign-off run ``signoff_tenth`` (the *all paths* rows below). In a flat top you will have to read
+and FF as sign-off run ``signoff_twelfth`` (the *all paths* rows below). In a flat top you will have to read
 the SPEF with ``-path`` set to the block's instance, and carry over the
 generated clocks on the clock generator's mux outputs, the forwarded clocks,
 the case values on ``scan_mode`` and ``scan_en`` and the exceptions, with the
@@ -353,33 +349,33 @@ instance's name in front of every pin. That was not tried here.
 .. figures: slack
 
 Worst setup / hold slack in ps against the block's own constraints, from the
-final database of run signoff_tenth (6_final.odb and 6_final.spef, sha256
-b159b4e86636) (a dash: no such path in that mode).
+final database of run signoff_twelfth (6_final.odb and 6_final.spef, sha256
+e84f6005c547) (a dash: no such path in that mode).
 
 .. table:: Slack by port group
 
-   =========  =====  ==============  =============  =============
-   ports      mode   SS              TT             FF
-   =========  =====  ==============  =============  =============
-   framer     func   2059.2 / 131.2  2136.7 / 80.3  2175.3 / 50.6
-   framer     shift  6605.8 / 82.0   6679.4 / 53.4  6713.5 / 37.1
-   monitor    func   1656.9 / 134.7  1730.3 / 87.7  1769.7 / 57.2
-   monitor    shift  6600.8 / 88.7   6674.9 / 58.4  6712.3 / 38.5
-   dac        func   634.5 / 82.2    788.8 / 33.0   879.5 / 4.8
-   dac        shift  6435.5 / 140.0  6581.5 / 87.6  6669.8 / 56.5
-   ahb_in     func   1627.9 / 24.1   1841.1 / 17.8  1960.8 / 6.8
-   ahb_in     shift  6127.9 / 24.1   6341.1 / 17.8  6460.8 / 6.8
-   ahb_out    func   1560.8 / 147.2  1780.7 / 97.4  1902.6 / 68.3
-   ahb_out    shift  6060.8 / 147.2  6280.7 / 97.4  6402.6 / 68.3
-   scan_in    func   1737.8 / -      1822.1 / -     1849.7 / -
-   scan_in    shift  6535.0 / 55.0   6637.9 / 30.1  6678.5 / 18.0
-   scan_out   func   1722.1 / -      1808.5 / -     1854.8 / -
-   scan_out   shift  6602.9 / 122.2  6683.0 / 83.3  6725.0 / 60.2
-   scan_en    shift  5882.7 / 81.5   6105.9 / 44.8  6234.2 / 22.9
-   rst_n      func   1949.4 / -      1965.0 / -     1973.6 / -
-   all paths  func   72.5 / 14.8     346.5 / 11.1   469.1 / 2.6
-   all paths  shift  460.8 / 14.8    923.9 / 11.1   1186.1 / 2.5
-   =========  =====  ==============  =============  =============
+   =========  =====  ==============  ==============  =============
+   ports      mode   SS              TT              FF
+   =========  =====  ==============  ==============  =============
+   framer     func   2055.0 / 135.6  2133.2 / 85.0   2172.3 / 54.0
+   framer     shift  6600.3 / 87.0   6675.3 / 59.2   6710.9 / 42.8
+   monitor    func   1652.3 / 141.8  1718.1 / 93.6   1756.5 / 61.7
+   monitor    shift  6589.0 / 103.2  6656.7 / 71.9   6694.4 / 51.4
+   dac        func   648.2 / 86.3    795.6 / 35.7    883.3 / 6.8
+   dac        shift  6452.6 / 141.7  6590.5 / 87.8   6674.2 / 55.2
+   ahb_in     func   1501.7 / 48.3   1780.0 / 19.3   1918.5 / 11.7
+   ahb_in     shift  6001.7 / 48.3   6280.0 / 19.3   6418.5 / 11.7
+   ahb_out    func   1500.5 / 161.1  1726.8 / 115.0  1869.5 / 77.9
+   ahb_out    shift  6000.5 / 161.1  6226.8 / 115.0  6369.5 / 77.9
+   scan_in    func   1717.0 / -      1814.3 / -      1859.9 / -
+   scan_in    shift  6518.6 / 76.6   6630.5 / 33.0   6676.6 / 20.4
+   scan_out   func   1689.7 / -      1774.8 / -      1825.2 / -
+   scan_out   shift  6551.7 / 123.0  6644.6 / 80.7   6696.0 / 54.9
+   scan_en    shift  5928.3 / 83.9   6151.5 / 32.3   6279.1 / 11.1
+   rst_n      func   1953.3 / -      1967.7 / -      1975.7 / -
+   all paths  func   81.0 / 20.2     347.6 / 10.6    494.4 / 3.8
+   all paths  shift  622.1 / 20.3    1034.9 / 11.8   1254.1 / 4.7
+   =========  =====  ==============  ==============  =============
 
 .. end figures
 
@@ -396,23 +392,22 @@ launching and the capturing pin. The block's budget is 80 ps.
 
 .. figures: skew
 
-The cross-clock skew report
-``build/eco/clip_guard/flow/reports/clock_skew.rpt`` (copied to
+The cross-clock skew report ``build/flow/reports/clock_skew.rpt`` (copied to
 ``clock_skew.rpt`` in the hand-off) was written with parasitics
-build/eco/clip_guard/flow/results/6_final.spef.
+build/flow/results/6_final.spef.
 
 ::
 
    corner pair                    paths  dsp_min  dsp_max  div_min  div_max   skew result
-   SS     clk_dsp/clk_dac          2174    274.7    329.0    223.8    382.8   63.7     ok
-   SS     clk_dsp/clk_dac_gated       2     93.8     93.8    125.5    125.5   31.8     ok
-   SS     clk_dsp/clk_fr            128    274.7    330.8    302.2    330.2   32.3     ok
-   TT     clk_dsp/clk_dac          2174    209.3    259.5    165.3    299.0   53.4     ok
-   TT     clk_dsp/clk_dac_gated       2     67.1     67.1     90.4     90.4   23.3     ok
-   TT     clk_dsp/clk_fr            128    209.3    253.4    231.7    249.9   23.5     ok
-   FF     clk_dsp/clk_dac          2174    175.1    223.5    134.3    255.2   47.6     ok
-   FF     clk_dsp/clk_dac_gated       2     53.2     53.2     71.6     71.6   18.5     ok
-   FF     clk_dsp/clk_fr            128    175.1    213.2    191.8    209.9   20.9     ok
+   SS     clk_dsp/clk_dac          2174    297.4    326.1    224.0    367.2   73.4     ok
+   SS     clk_dsp/clk_dac_gated       2     93.1     93.1    124.9    124.9   31.7     ok
+   SS     clk_dsp/clk_fr            128    297.4    326.2    293.3    326.7   12.9     ok
+   TT     clk_dsp/clk_dac          2174    227.3    256.1    165.6    285.2   61.7     ok
+   TT     clk_dsp/clk_dac_gated       2     66.9     66.9     90.0     90.0   23.2     ok
+   TT     clk_dsp/clk_fr            128    227.3    255.5    225.1    247.3   15.8     ok
+   FF     clk_dsp/clk_dac          2174    190.7    220.3    134.8    242.5   55.9     ok
+   FF     clk_dsp/clk_dac_gated       2     53.2     53.2     71.4     71.4   18.2     ok
+   FF     clk_dsp/clk_fr            128    190.7    219.9    189.2    205.3   18.6     ok
 
 .. end figures
 
@@ -459,13 +454,13 @@ length of each chain. The shift simulation (``make scan-sim
 SCAN_ODB=build/flow/results/6_final.odb``) shifts a pattern through all 16
 chains of the final netlist, hold and clock buffers included, in Verilator
 with the kit's cell models, without delays. On the netlist of run
-``signoff_tenth`` it returned the pattern from every chain, inverted where the
-length is odd. Tie ``scan_en`` and ``scan_mode`` low in functional operation.
+``signoff_twelfth`` it returned the pattern from every chain, inverted where
+the length is odd. Tie ``scan_en`` and ``scan_mode`` low in functional operation.
 
 .. figures: scan
 
 Chains traced from ``scan_in`` to ``scan_out`` in the final database of run
-signoff_tenth (6_final.odb and 6_final.spef, sha256 b159b4e86636): 10633 scan
+signoff_twelfth (6_final.odb and 6_final.spef, sha256 e84f6005c547): 10635 scan
 flops in 16 chains. The clock is that of the first and last flop in functional
 mode.
 
@@ -474,22 +469,22 @@ mode.
    =====  ================  =====  =================================
    chain  functional clock  flops  ports
    =====  ================  =====  =================================
-   0      clk_dac           624    ``scan_in[0]``, ``scan_out[0]``
+   0      clk_dac           626    ``scan_in[0]``, ``scan_out[0]``
    1      clk_dsp           764    ``scan_in[1]``, ``scan_out[1]``
    2      clk_dsp           764    ``scan_in[2]``, ``scan_out[2]``
    3      clk_dsp           764    ``scan_in[3]``, ``scan_out[3]``
    4      clk_fr            78     ``scan_in[4]``, ``scan_out[4]``
    5      clk_dsp           764    ``scan_in[5]``, ``scan_out[5]``
    6      clk_dsp           764    ``scan_in[6]``, ``scan_out[6]``
-   7      clk_dsp           764    ``scan_in[7]``, ``scan_out[7]``
-   8      clk_dac           629    ``scan_in[8]``, ``scan_out[8]``
+   7      clk_dac           627    ``scan_in[7]``, ``scan_out[7]``
+   8      clk_dsp           764    ``scan_in[8]``, ``scan_out[8]``
    9      clk_dsp           764    ``scan_in[9]``, ``scan_out[9]``
    10     clk_dsp           764    ``scan_in[10]``, ``scan_out[10]``
    11     clk_dsp           764    ``scan_in[11]``, ``scan_out[11]``
    12     clk_dsp           764    ``scan_in[12]``, ``scan_out[12]``
    13     clk_dsp           764    ``scan_in[13]``, ``scan_out[13]``
    14     clk_dsp           764    ``scan_in[14]``, ``scan_out[14]``
-   15     hclk              134    ``scan_in[15]``, ``scan_out[15]``
+   15     hclk              136    ``scan_in[15]``, ``scan_out[15]``
    =====  ================  =====  =================================
 
 .. end figures
@@ -505,8 +500,8 @@ was checked for drop with ideal sources on these straps.
 
 .. figures: power
 
-Power of sign-off run ``signoff_tenth`` on its workload (test=workload, mode
-func, corner TT), in mW, 87.26 mW in all. The domain of an instance is the
+Power of sign-off run ``signoff_twelfth`` on its workload (test=workload, mode
+func, corner TT), in mW, 87.23 mW in all. The domain of an instance is the
 clock at its clock pins, and cells on no clock are the data path. SRAM figures
 are estimates: the Liberty of the kit's abstract SRAM models, plus the
 specification's power for each SRAM that sign-off adds.
@@ -516,13 +511,13 @@ specification's power for each SRAM that sign-off adds.
    =============================================  =====  ========  =========  =======  =====  =====
    domain                                         cells  internal  switching  leakage  added  total
    =============================================  =====  ========  =========  =======  =====  =====
-   clk_dac                                        1354   0.59      0.25       0.010    -      0.85
-   clk_dac_gated                                  81     0.00      0.00       0.001    -      0.01
-   clk_dsp                                        9983   11.49     3.65       0.058    -      15.19
+   clk_dac                                        1354   0.59      0.24       0.010    -      0.84
+   clk_dac_gated                                  82     0.00      0.00       0.001    -      0.01
+   clk_dsp                                        9983   11.49     3.64       0.058    -      15.19
    clk_fr                                         100    0.06      0.02       0.001    -      0.08
-   hclk                                           156    0.05      0.02       0.001    -      0.07
+   hclk                                           158    0.05      0.02       0.001    -      0.07
    several clocks (clock generator)               3      0.00      0.00       0.000    -      0.00
-   no clock (data path, repair and hold buffers)  57542  0.86      1.34       0.184    -      2.38
+   no clock (data path, repair and hold buffers)  56922  0.86      1.32       0.185    -      2.36
    ``fakeram_256x128`` (estimate)                 8      21.52     0.04       1.031    40.0   62.59
    ``fakeregfile_128x64`` (estimate)              2      2.83      0.00       0.258    3.0    6.08
    =============================================  =====  ========  =========  =======  =====  =====
@@ -535,17 +530,17 @@ straps, so your grid may drop the rest up to the block's pins.
 
 .. figures: ir
 
-Static IR drop of sign-off run ``signoff_tenth`` at the power above. Sign-off's
-note: static, with ideal supplies: VDD over its 24 pin shapes on M8; VSS over
-its 27 pin shapes on M8.
+Static IR drop of sign-off run ``signoff_twelfth`` at the power above.
+Sign-off's note: static, with ideal supplies: VDD over its 24 pin shapes on M8;
+VSS over its 24 pin shapes on M8.
 
 .. table:: Static IR drop against the 2% per rail
 
    =======  =======  ========  =================  ===========================
    rail     block %  block mV  left to the top %  worst cell
    =======  =======  ========  =================  ===========================
-   ``VDD``  0.84     5.87      1.16               ``u_slice2.u_ram1.u_macro``
-   ``VSS``  0.85     5.93      1.15               ``u_slice2.u_ram1.u_macro``
+   ``VDD``  0.82     5.76      1.18               ``u_slice0.u_ram1.u_macro``
+   ``VSS``  0.86     6         1.14               ``u_slice0.u_ram1.u_macro``
    =======  =======  ========  =================  ===========================
 
 .. end figures
@@ -571,9 +566,9 @@ What is not signed off
 
 .. figures: open
 
-Sign-off run ``signoff_tenth`` gave SIGNOFF PASS on this database: 28 checks
-passed, none failed, and these had nothing to judge: lock, antenna, rebuilt,
-levels, faults, record.
+Sign-off run ``signoff_twelfth`` gave SIGNOFF PASS on this database: 27 checks
+passed, none failed, and these had nothing to judge: lock, frozen, antenna,
+rebuilt, levels, faults, record.
 
 
 .. end figures
@@ -591,9 +586,9 @@ the same run. The hand-off itself leaves these points open:
   density was not judged, since the ASAP7 technology LEF has no limits for it.
 - The cross-clock skew report is only as good as the parasitics that it
   names.
-- Hold at FF is met with 3.2 ps to spare in functional mode and 4.0 ps in
-  shift, on top of the block's 8 ps hold uncertainty, and 6.0 ps on the AHB
-  inputs and 6.9 ps on ``dac_data``. A flat top can read hold inside the
+- Hold at FF is met with 3.8 ps to spare in functional mode and 4.7 ps in
+  shift, on top of the block's 8 ps hold uncertainty, and 11.7 ps on the AHB
+  inputs and 6.8 ps on ``dac_data``. A flat top can read hold inside the
   block a few ps worse than the block alone; time it flat before you take
   the margin for granted.
 - The self-contained constraints hold the arrivals of one database. After

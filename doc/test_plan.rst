@@ -79,6 +79,10 @@ address phase ends (edge h). These rules carry the specification's Register
 handshakes and Resets sections and the interface's STATUS and Transfers and
 wait states into the cases.
 
+The bench counts the first cycle of a two-cycle ERROR as a wait state, so
+"ERROR with one wait state" below is the refusal that the interface gives
+with no wait state before its two cycles.
+
 .. table:: Expected AHB outcomes
 
    ==========================================  ===================================================

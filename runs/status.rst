@@ -4,6 +4,62 @@ Helvite-DPD status by release
 This page keeps the long status lists that the README summarizes. Each figure
 names the run that made it, and each run has its record in this folder.
 
+Release 1.2
+-----------
+
+Release 1.2 is the RTL of release 1.1, with the clip guard now in the main
+RTL, plus the AHB slave's own synchronizer for ``rst_n``, laid out anew on a
+die of 461.808 x 92.61 um (4.987:1). Run ``signoff_twelfth``
+(``runs/signoff_twelfth.rst``), one ``make signoff SIGNOFF_FLAGS=--record``
+in a clean clone, gave
+
+::
+
+    SIGNOFF PASS helvite_dpd: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+with every own check passing on the same database. Its final database equals
+that of run ``signoff_eleventh`` in the working build.
+
+Closed for release 1.2, each with its run:
+
+- The slave's view of the lane reset changes only at ``hclk`` edges, and both
+  requests drop at every edge that sees it (design review DR-28). Bench case
+  ``reset_response`` passes on release 1.2 and fails on the slave of 1.1;
+  the formal run ``request`` proves the requests low and every transfer
+  ending with a free choice per flop at the edge of the fall, and finds the
+  hang in the slave of 1.1 (Helvite-DPD test plan, section Release 1.2).
+- The die is 5:1 within 1% (sign-off goal ``die_aspect`` 4.987), inside the
+  frozen area (42,768 of at most 42,770 um2), and both own floorplan checks
+  measure the die (design review DR-29).
+- Setup +81.0 ps at SS and hold +3.8 ps at FF in ``func``, +4.7 ps in
+  ``shift``; utilization 54.53%, SLVT share 18.81%, insertion delay and skew
+  inside their limits (``clk_dsp`` 343.2 of 350 ps, ``clk_dsp``/``clk_dac``
+  73.4 of 80 ps at SS).
+- The four-state start-up of the guard's register (ECO-15): the four-state
+  simulation now runs on RTL that contains the guard, and passes.
+- The scan shift simulation through all 16 chains and the hand-off views,
+  each read back, on the final database.
+
+Open in release 1.2:
+
+- Hold at FF is thin: +3.8 ps in ``func`` and +4.7 ps in ``shift``, on top
+  of the 8 ps hold uncertainty.
+- Insertion delay of ``clk_dsp`` (343.2 ps of 350) and the
+  ``clk_dsp``/``clk_dac`` pair (73.4 ps of 80) have less room than in
+  release 1.0 (332.7 and 62.5 ps).
+- The three mutant survivors (9, 98, 110) remain, and the 17 survivors of the
+  extra draws (``runs/mutants_seeds.rst``) still need better tests.
+- A ``rst_n`` fall inside a setup window cannot be made in a zero-delay
+  simulation, so the hang of the slave of 1.1 is shown by the formal run
+  only; the formal receivers are abstract models at ``hclk`` edges.
+- Review rows ECO-6, ECO-10, ECO-14 and ECO-19 stay open. ECO-7 applies to
+  release 1.1 alone.
+- The placement and tree stages end with ``optimize_mirroring``, whose ties
+  can fall either way from run to run (``runs/release_repeat.rst``); two
+  builds of release 1.2 at 8 threads gave the same databases, but a rebuild
+  is not certain to.
+
 Release 1.1
 -----------
 

@@ -10,67 +10,76 @@ monitor photodiode samples with their drive windows in two 128x64 SRAMs and
 trains the correction tables by sign-error LMS. Control is AHB-Lite.
 
 The block `helvite_dpd` is one flat level in ASAP7 at 1.0 GHz (SS, 0.63 V,
-100 C), with on-block divide-by-2 and divide-by-4 clocks, a 5:1 strip outline
-and full scan.
+100 C), with on-block divide-by-2 and divide-by-4 clocks, a 5:1 strip die
+(461.808 x 92.61 um, 4.987:1) and full scan.
 
-![Routed layout of release 1.1, run signoff_tenth](runs/signoff_tenth.png)
+![Routed layout of release 1.2, run signoff_twelfth](runs/signoff_twelfth.png)
 
-The picture is the GDS of release 1.1 (run `signoff_tenth`, the ECO's final
-database; M2 blue, M3 red, M4 green, M5 orange; the SRAMs have no layout in
-the kit's views and show blank; engine at the west end, AHB slave at the east
-end). The change sits in the engine's channel (`runs/eco_clip_guard.rst`).
+The picture is the GDS of release 1.2 (run `signoff_twelfth`; M2 blue, M3
+red, M4 green, M5 orange; the SRAMs have no layout in the kit's views and
+show blank; engine at the west end, AHB slave at the east end).
 
 ## Targets
 
-Release 1.0 and release 1.1 are signed off. Release 1.1 adds the clip guard
-(`ADAPT.CLIP` and `ADAPT.CLIPPED`) as an ECO on the layout of 1.0. Both
-columns come from one `make signoff` in a clean checkout of commit dd64d22,
-run `signoff_tenth` (`runs/signoff_tenth.rst`), which rebuilt release 1.0
-byte for byte (the database of run `signoff_ninth`) and the ECO on it.
+Release 1.2 is signed off. It is the RTL of release 1.1 (the clip guard)
+with the AHB slave's own synchronizer for `rst_n`, laid out anew on a die
+that is 5:1 within 1%. The 1.2 column comes from one `make signoff` in a
+clean checkout, run `signoff_twelfth` at commit e0e3b10
+(`runs/signoff_twelfth.rst`). The 1.1 column is run `signoff_tenth`.
 
-| target | limit | 1.0 (signoff_ninth, signoff_tenth) | 1.1 (signoff_tenth) |
+| target | limit | 1.2 (signoff_twelfth) | 1.1 (signoff_tenth) |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup +65.2 ps func, +629.7 ps shift | +72.5 ps func, +460.8 ps shift |
-| hold | 0 with 8 ps uncertainty, every corner | +3.2 ps func, +4.0 ps shift at FF | +2.6 ps func, +2.5 ps shift at FF |
-| throughput | 8 samples per arm per cycle | 8.00 (RTL bench) | 8.00 (RTL bench of 1.1) |
+| clock | 1.0 GHz at SS | setup +81.0 ps func, +622.1 ps shift | +72.5 ps func, +460.8 ps shift |
+| hold | 0 with 8 ps uncertainty, every corner | +3.8 ps func, +4.7 ps shift at FF | +2.6 ps func, +2.5 ps shift at FF |
+| throughput | 8 samples per arm per cycle | 8.00 (RTL bench) | 8.00 |
 | loop latency | at most 18 ns | 10.0 ns | 10.0 ns |
-| function on the layout | gate-level bench passes | pass | pass, with the `clip_guard` case |
-| size | about 50,000 cells | 56,871 logic cells, 69,091 placed | 56,629 logic cells, 69,219 placed |
-| outline | 5:1, die at most 42,770 um2 | 453.87 x 94.23 um (42,768 um2) | unchanged, pins unchanged |
-| utilization | 52 +- 3% | 54.63% | 54.65% |
-| SLVT share | at most 35% | 18.37% | 18.31% |
-| skew, insertion delay | 80 ps; 350 ps, 420 ps through a divider | 8.2 to 58.6 ps, 62.5 across; 330.2 to 390.0 ps at SS | 8.8 to 59.0 ps, 63.7 across; 330.5 to 391.4 ps at SS |
-| clock-pin slew | 60 ps at TT | 47.4 ps | 47.3 ps |
-| signal slew, capacitance | 0.32 ns, 23.04 fF | 0.280 ns, 14.3 fF | 0.280 ns, 14.2 fF |
-| static IR | 2% per rail | 0.85% | 0.85% |
+| function on the layout | gate-level bench passes | pass, with `reset_response` | pass |
+| size | about 50,000 cells | 56,624 logic cells, 68,602 placed | 56,629 logic cells, 69,219 placed |
+| outline | die 5:1 within 1%, at most 42,770 um2 | 461.808 x 92.61 um, 4.987:1, 42,768 um2 | 453.87 x 94.23 um, 4.817:1 (missed) |
+| utilization | 52 +- 3% | 54.53% | 54.65% |
+| SLVT share | at most 35% | 18.81% | 18.31% |
+| skew, insertion delay | 80 ps; 350 ps, 420 ps through a divider | 14.8 to 45.8 ps, 73.4 across; 326.9 to 374.8 ps at SS | 8.8 to 59.0 ps, 63.7 across; 330.5 to 391.4 ps at SS |
+| clock-pin slew | 60 ps at TT | 49.6 ps | 47.3 ps |
+| signal slew, capacitance | 0.32 ns, 23.04 fF | 0.282 ns, 11.3 fF | 0.280 ns, 14.2 fF |
+| static IR | 2% per rail | 0.86% | 0.85% |
 | routing, DRC, LVS | clean | 0 violations, pass, pass | 0 violations, pass, pass |
-| power | workload | 87.3 mW at TT (SRAMs estimated) | 87.3 mW at TT |
-| coverage, mutants | 90%; 85% and 70% | 97.8% and 97.4%; 96.7% and 90.0% | 97.8% and 97.4%; 96.7% and 90.0% (RTL of 1.1) |
-| frozen layout (1.1) | every 1.0 cell in place | - | 0 moved; 431 removed and 5 clock sinks as listed exceptions |
-| cells added (1.1) | at most twice the logic difference | - | 559 of at most 1,034 (517 logic, 42 repair buffers) |
+| power | workload | 87.2 mW at TT (SRAMs estimated) | 87.3 mW at TT |
+| coverage, mutants | 90%; 85% and 70% | 99.1% and 99.0%; 96.7% and 90.0% | 97.8% and 97.4%; 96.7% and 90.0% |
 
 ## Status
 
-- Release 1.0 is signed off (`SIGNOFF PASS helvite_dpd: 27 passed`, release
-  run 28 passed). Run `signoff_tenth` rebuilt it byte for byte from a clean
-  checkout: the placement and tree stages check their result against release
-  1.0's stage list and run again, up to six times, when a tie in the tool's
-  mirroring falls the other way (`runs/release_repeat.rst`).
-- Release 1.1 is signed off: `SIGNOFF PASS helvite_dpd_clip_guard: 28
-  passed` in run `signoff_tenth` and 29 passed in its release run, with the frozen check, the scan shift simulation and every
-  own check passing, and its hand-off views read back
-  (`runs/eco_clip_guard.rst`, `doc/integration.rst`).
-- Open: three mutant survivors (both releases) and 17 more in four draws with
-  other seeds, one draw below its bar (`runs/mutants_seeds.rst`), hold at FF of +2.5 ps in
-  1.1, no formal proof that 1.1 with `CLIP` at 0 equals 1.0 (design review
-  ECO-7), and the review rows listed open (`runs/status.rst`).
+- Release 1.2 is signed off: `SIGNOFF PASS helvite_dpd: 27 passed` in run
+  `signoff_twelfth`, with every own check passing (utilization and die
+  aspect, SLVT share, insertion delay and skew at SS, TT and FF, four-state
+  power-up, every net routed), the scan shift simulation through all 16
+  chains and the hand-off views read back (`doc/integration.rst`). The
+  release run (`signoff run --release`) is in `runs/status.rst`.
+- The AHB slave's view of `rst_n` changes only at `hclk` edges, and both
+  requests drop at every edge that sees it: bench case `reset_response` and
+  the formal run `request` pass on 1.2 and fail on the slave of 1.1
+  (design review DR-28).
+- Releases 1.0 and 1.1 had a 5:1 core in a 4.817:1 die, which misses the
+  outline requirement (design review DR-29); release 1.2 replaces them.
+- Open: hold at FF of +3.8 ps, `clk_dsp` insertion delay 343.2 of 350 ps
+  and the `clk_dsp`/`clk_dac` pair 73.4 of 80 ps; three mutant survivors and
+  17 more from four draws with other seeds (`runs/mutants_seeds.rst`);
+  review rows ECO-6, 10, 14 and 19; a `rst_n` fall inside a setup window is
+  shown by the formal run only (`runs/status.rst`).
 
 ## Releases
 
 | release | tag | commit | database |
 |---|---|---|---|
 | 1.0 | `v1.0` | d4eab16 (flow and RTL of 9e80214) | final database of run `signoff_ninth` (6_final.odb sha256 8960885c6531) |
-| 1.1 | `v1.1` | the commit that `v1.1` tags (flow of dd64d22; later commits change documents only) | ECO final database of run `signoff_tenth` (6_final.odb sha256 b159b4e86636) |
+| 1.1 | `v1.1` | the commit that `v1.1` tags (flow of dd64d22) | ECO final database of run `signoff_tenth` (6_final.odb sha256 b159b4e86636) |
+| 1.2 | `v1.2` | the commit that `v1.2` tags (RTL and flow of e0e3b10; later commits change documents only) | final database of run `signoff_twelfth` (6_final.odb sha256 e84f6005c547) |
+
+Release 1.1 was an ECO on the layout of 1.0. Its scripts and patches
+(`eco/clip_guard/`, `flow/eco.mk`, `flow/scripts/eco_*`,
+`signoff/helvite_dpd_clip_guard.toml`) and release 1.0's stage list with
+its compare script (`flow/release_1_0.sha256`,
+`flow/scripts/release_manifest.py`) stay in the tree, outside the build and
+CI, and run at commit ca4f0b7 (tag `v1.1`).
 
 ## Tools
 
@@ -86,44 +95,42 @@ pictures), GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
     make test
 
 This is what `.ci/run` calls. It runs `signoff run signoff/helvite_dpd.toml
---only lock,design,bench,coverage,mutants`, the ECO copy's lock, design and
-bench (`make bench-eco`), then the flow through global placement with
-`signoff run --early`, the floorplan check and the negative runs (`make
-ci-flow`), in about 20 minutes.
+--only lock,design,bench,coverage,mutants`, then the flow through global
+placement with `signoff run --early`, the floorplan check and the negative
+runs (`make ci-flow`), in about 15 minutes.
 
-- `make signoff` rebuilds release 1.0 to GDS, the ECO on it
-  (`eco/clip_guard/`, applied to a copy under `build/eco/clip_guard/`), runs
-  `signoff run` on both configurations, the project's own checks and
-  `make release-check`, which compares every stage database of 1.0 with
-  release 1.0's list (`flow/release_1_0.sha256`); `SIGNOFF_FLAGS=--record`
-  renews `runs/signoff.csv`. It took 145 minutes at 8 threads (run
-  `signoff_tenth`).
-- ECO stages: `make eco-copy`, `eco-synth`, `eco-diff`, `eco-apply`,
-  `eco-route`, `eco-final`, `eco-scan-sim`, `eco-picture`, `eco-frozen`
-  (renews the configuration's exceptions), `eco-handoff` (views of 1.1,
-  read back; `ECO_RUN` names the run) and `eco-handoff-doc`.
-- Release 1.0 stages: `make synth`, `floorplan`, `pdn`, `scan`,
-  `global_place`, `place`, `cts`, `global_route`, `hold`, `detail_route`,
-  `eco`, `final`, `targets-check`, `scan-sim` and `handoff`. Every stage
-  saves a database and reruns only when the content of its inputs changes.
-- `make cases` regenerates the bench cases of 1.0 from the model, and `make
-  eco-cases` the clip guard case from the copy's model.
+- `make signoff` builds the design to GDS, runs `signoff run` on the final
+  database and the project's own checks (`make targets-check`);
+  `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It took 60 minutes at
+  8 threads (run `signoff_twelfth`).
+- Stages: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`,
+  `cts`, `global_route`, `hold`, `detail_route`, `eco` (the post-route
+  change), `final`, `targets-check`, `scan-sim` and `handoff` (views read
+  back; `HANDOFF_RUN` names the run), `handoff-negative` and `handoff-doc`.
+  Every stage saves a database and reruns only when the content of its
+  inputs changes.
+- `make cases` regenerates the bench cases from the model, and `make -C
+  tb/formal all` runs the formal runs (test plan, section Formal runs); they
+  are not part of `make test` or `make signoff`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1a69ecd, as the specification's section *RTL
+The RTL was frozen at commit 1a69ecd, as the specification's section *RTL
 freeze* states: `CORR_DEPTH` 3, 61,187 mapped cells with the ten SRAMs
-(56,870 logic cells as sign-off counts them), 19,701.5 um2 of cell and macro
-area of which the SRAMs take 11,797.6 um2, and the outline that 5:1 and 52%
-utilization give: core 449.55 x 89.91 um (5.000:1), die 453.87 x 94.23 um.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+(56,870 logic cells as sign-off counts them) and 19,701.5 um2 of cell and
+macro area, of which the SRAMs take 11,797.6 um2. The die area of that
+floorplan, 42,768 um2, is the frozen limit of 42,770 um2. Since then the RTL
+has changed twice, each for a reason on record: the clip guard (release 1.1)
+and the slave's synchronizer for `rst_n` (design review DR-28). Release 1.2
+keeps the area and makes the die 5:1: 461.808 x 92.61 um, with a core of
+457.488 x 88.29 um (327 rows).
 
 ## Documents
 
 - `doc/specification.rst`, `doc/interface.rst`: function, timing, registers
-  (release 1.1, with what 1.0 lacks).
+  (release 1.2, with what 1.0 lacks).
 - `doc/design_review.rst`, `doc/test_plan.rst`: review findings and the tests
   that cover them.
-- `doc/integration.rst`: hand-off views and figures for chip integration.
+- `doc/integration.rst`: hand-off views and figures for chip integration
+  (release 1.2, run `signoff_twelfth`).
 - `runs/`: the table of runs, a record of each, and `runs/status.rst`.
