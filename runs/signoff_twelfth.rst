@@ -75,8 +75,10 @@ returned the pattern from all 16 chains (chain 7 has 627 flops and returns
 it inverted, chain 15 136 ``hclk`` flops); ``make handoff`` wrote every view
 and read it back (``handoff_check: 0 failed``), ``make handoff-negative``
 refused its bad input, and ``make handoff-doc`` renewed the integration
-guide's tables. ``signoff run --release`` in the clone is recorded in
-``runs/status.rst``.
+guide's tables. ``signoff run signoff/helvite_dpd.toml --release`` in the
+clone, on the renewed ``runs/signoff.csv``, gave ``SIGNOFF PASS
+helvite_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults`` (10:10 UTC), with ``record`` 18 of 18.
 
 Not run: the formal runs (``make -C tb/formal all``) are not part of ``make
 signoff``; the ``request`` run was last run on the working tree of e0e3b10

@@ -19,7 +19,10 @@ in a clean clone, gave
     antenna, rebuilt, levels, faults, record
 
 with every own check passing on the same database. Its final database equals
-that of run ``signoff_eleventh`` in the working build.
+that of run ``signoff_eleventh`` in the working build. On the same database
+and the renewed ``runs/signoff.csv``, ``signoff run signoff/helvite_dpd.toml
+--release`` in the clone gave ``SIGNOFF PASS helvite_dpd: 28 passed`` with
+the release bars met (``record`` 18 of 18).
 
 Closed for release 1.2, each with its run:
 
