@@ -495,9 +495,12 @@ of every group of four or more flops that share a clock and an enable with an
 It takes only registers without a reset, because a register whose synchronous
 reset overrides its enable keeps the enable as logic. No register of this
 design has a reset that acts only while it is enabled, so no reset passes
-through an inferred gate. The gated registers are tables and data registers
-that a write or an update message loads, and that the clear of the tables
-after tick 0 or the next write sets before they are read.
+through an inferred gate. Synthesis does fold the zero of the engine's
+response multiplexer into such a reset on the handshake receiver's response
+register, which has none, so the flow turns it back into data before gating.
+The gated registers are tables and data registers that a write, an update
+message or a handshake act loads, and that the clear of the tables after tick
+0, the next write or the act sets before they are read.
 
 .. table:: Inferred clock gates in the frozen netlist
 
@@ -505,14 +508,14 @@ after tick 0 or the next write sets before they are read.
    unit       gates  gated registers
    =========  =====  ================================================
    slice      96     correction table replica (``tables``)
-   engine     97     master table (``master_entries``), LMS indices,
-                     error sign registers
+   engine     98     master table (``master_entries``), LMS indices,
+                     error sign registers, handshake response
    load       1      load access registers
    AHB slave  2      handshake address, write data and direction
    =========  =====  ================================================
 
-The slice row counts each of the four slices. In all, 484 inferred gates clock
-3,922 flops. Synthesis stops if any flop behind an inferred gate has a reset
+The slice row counts each of the four slices. In all, 485 inferred gates clock
+3,942 flops. Synthesis stops if any flop behind an inferred gate has a reset
 (the gate check in ``flow/scripts/gate_check.tcl``, which ``make
 gate-check-negative`` shows refusing such a flop). Sign-off's equivalence
 check proves the gated netlist against the RTL, and its gate-level simulation
@@ -656,6 +659,9 @@ low meanwhile. The model needs the exact timing:
    at the third ``hclk`` edge after the acknowledge rises. An ERROR that the
    receiver returns takes two cycles, so it completes one edge later. The
    receiver lowers the acknowledge at its third edge after the request falls.
+   It keeps its read data and error from the act until its next act, and its
+   own reset leaves them as they are, because the slave can still complete the
+   transfer on an acknowledge that it synchronized before that reset.
 4. The slave raises no new request while the synchronized acknowledge is still
    high, so it raises a held-back request at the third ``hclk`` edge after the
    acknowledge falls. A receiver acts only on a request that it has seen low

@@ -46,12 +46,11 @@ module dpd_handshake_rx #(
     end
   end
 
-  // Hold the response while acknowledged
+  // Hold the response from the act until the next act. The reset leaves it
+  // alone: the slave may still complete the transfer on an acknowledge that it
+  // synchronized before this reset, and then reads the response.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_data <= '0;
-      error     <= 1'b0;
-    end else if (act) begin
+    if (!reset && act) begin
       read_data <= response_data;
       error     <= response_error;
     end

@@ -84,22 +84,30 @@ module dpd_load (
       busy         <= 1'b0;
       read_pending <= '0;
       dsp_hs_ack   <= 1'b0;
-      dsp_hs_rdata <= '0;
-      dsp_hs_error <= 1'b0;
     end else begin
       read_pending <= {read_pending[2:0], pattern_read};
       if (!request) begin
         busy       <= 1'b0;
         dsp_hs_ack <= 1'b0;
       end else if (act) begin
-        busy         <= 1'b1;
-        dsp_hs_ack   <= ~pattern_read;
-        dsp_hs_error <= dsp_hs_addr[15] & ~load_mode;
-        dsp_hs_rdata <= {31'b0, load_mode & ~dsp_hs_addr[15] & ~dsp_hs_write};
+        busy       <= 1'b1;
+        dsp_hs_ack <= ~pattern_read;
       end else if (read_pending[3]) begin
-        dsp_hs_ack   <= 1'b1;
-        dsp_hs_rdata <= readback_word;
+        dsp_hs_ack <= 1'b1;
       end
+    end
+  end
+
+  // Hold the response from the act, or from the SRAM data of a pattern read,
+  // until the next act. The reset leaves it alone: the slave may still
+  // complete the transfer on an acknowledge that it synchronized before this
+  // reset, and then reads the response.
+  always_ff @(posedge clk_dsp_root) begin
+    if (!dsp_reset && act) begin
+      dsp_hs_error <= dsp_hs_addr[15] & ~load_mode;
+      dsp_hs_rdata <= {31'b0, load_mode & ~dsp_hs_addr[15] & ~dsp_hs_write};
+    end else if (!dsp_reset && request && read_pending[3]) begin
+      dsp_hs_rdata <= readback_word;
     end
   end
 

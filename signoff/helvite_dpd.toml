@@ -42,7 +42,7 @@ reason = "address, write flag and write data (one set of registers serves both h
 [[crossing]]
 scheme = "qualified"
 from = ["dsp_hs_rdata", "dsp_hs_error", "eng_hs_rdata", "eng_hs_error"]
-reason = "read data and error, set with the acknowledge and held until the request falls; the AHB slave reads them only on its synchronized acknowledge"
+reason = "read data and error, set by the receiver when it acts (a pattern read's data with the acknowledge, four ticks later) and held until its next act, across its reset too; the AHB slave reads them only on its synchronized acknowledge"
 
 # rst_n (specification, Resets): asynchronous, into the two reset synchronizers.
 # In shift, scan_mode holds the synchronizers out of reset.

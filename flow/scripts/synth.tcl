@@ -48,6 +48,13 @@ if {$::env(ADDER_MAP_FILE) ne ""} {
 }
 techmap -map $::env(LATCH_MAP_FILE)
 
+# Turn the folded resets of the handshake response back into data
+# The receivers' response registers have no reset, but synthesis folds the
+# zero of the engine's response multiplexer into a reset that acts only while
+# they are enabled. Making it data again lets them be gated as registers
+# without a reset, and keeps the gate check below strict for every other one.
+dffunmap -srst-only w:eng_hs_rdata w:eng_hs_error w:dsp_hs_rdata w:dsp_hs_error %u %u %u %ci1:+\[Q\] {t:$_SDFFCE_*} %i
+
 # Infer clock gates from register enables
 lassign [split $::env(CLOCK_GATE_CELL)] gate_cell
 clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
