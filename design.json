@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=dr1_adapt_off",
       "+test=dr2_reset",
-      "+test=reset_dsp",
+      "+test=reset_dsp +then=reset_read",
       "+test=reset_ahb",
       "+test=reset_both",
       "+test=reset_random",

@@ -6,7 +6,7 @@ requirements and working concrete cases through it. Each finding below names
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Findings DR-1 to
 DR-11 come from the first round, DR-12 to DR-14 from a second reading of the
-plan, DR-15 to DR-23 from reading the routed design and its records, DR-24 to DR-27 from the detailed routes, post-route changes and whole runs of the current flow, and DR-28 and DR-29 from reading release 1.1 against the AHB-Lite rules and the outline requirement. Rows ECO-1 to ECO-23, for the clip guard of release 1.1, are in section Release 1.1: clip guard. Test names are runs of the top-level testbench (``+test=NAME``).
+plan, DR-15 to DR-23 from reading the routed design and its records, DR-24 to DR-27 from the detailed routes, post-route changes and whole runs of the current flow, DR-28 and DR-29 from reading release 1.1 against the AHB-Lite rules and the outline requirement, and DR-30 from sweeping ``rst_n`` around the handshake acknowledges of release 1.2. Rows ECO-1 to ECO-23, for the clip guard of release 1.1, are in section Release 1.1: clip guard. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -162,6 +162,11 @@ plan, DR-15 to DR-23 from reading the routed design and its records, DR-24 to DR
      - medium
      - Release 1.2 is laid out on a die of 461.808 x 92.61 um (4.987:1, 42,768 um2, inside the frozen area), 327 rows high. Both own checks measure the die's aspect, and sign-off judges it as a goal.
      - Sign-off goal ``die_aspect`` in the release run of 1.2 (``runs/signoff_twelfth.rst``), ``make ci-flow`` (floorplan check) and ``make targets-check``.
+   * - DR-30
+     - Both handshake receivers cleared their read data and error with their reset. The slave's acknowledge flops show an acknowledge taken before that reset for up to two more ``hclk`` edges, and the slave sees the lane reset only from the third edge after the fall, so a read could complete with OKAY and 0, and a ``PATTERN`` access outside load mode with OKAY.
+     - high
+     - The receivers hold their read data and error from the act until the next act, and their reset leaves them alone (specification, section Register handshakes). Synthesis folds the engine's response multiplexer into a reset that acts only while enabled, which the flow turns back into data before clock gating, so the gate check stays strict for every other register.
+     - Bench case ``reset_read`` (56 falls of ``rst_n`` from 0.85 ns before to 6.15 ns after the acknowledge of seven kinds of access), which the receivers of release 1.2 fail 14 times, and the model's checks on every access that ``rst_n`` may cut (``runs/reset_read.rst``).
 
 Release 1.1: clip guard
 -----------------------

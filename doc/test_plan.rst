@@ -66,7 +66,9 @@ At the end of each case the bench prints its longest transfer in wait states
 and how many falls of ``rst_n`` it judged between ``hclk`` edges, and how many
 came within 1 ns after an edge and were not judged. The outputs are taken 1 ns
 after the edge, once they have settled, so that the check holds on the routed
-netlist as well as on the RTL.
+netlist as well as on the RTL. It also prints how many of the reads that
+``rst_n`` may cut (see below) ended with OKAY and with ERROR, in all and for
+those with ``rst_n`` falling after the receiver's acknowledge.
 
 Forwarded clocks are judged from 20 ns of simulated time, once the power-up
 ``rst_n`` has acted, because a random start state may pulse them earlier.
@@ -98,6 +100,9 @@ with no wait state before its two cycles.
    ``clk_dsp`` side or engine, with the        ERROR
    slave's view asserted at one of h + 1 to
    h + 3
+   ``clk_dsp`` side or engine, with the        as in the table of accesses that ``rst_n``
+   slave's view first asserted at one of       may cut, below
+   h + 4 to h + 9
    ``clk_dsp`` side or engine, otherwise       OKAY, or ERROR for a ``DELAY`` value below 2 or a
                                                pattern access outside load mode, with read
                                                data from the model and wait states not
@@ -120,11 +125,52 @@ message commits at tick 34 and READY then crosses two synchronizer flops. It
 is never before R + 6, since the READY synchronizer is held clear while the
 slave sees the reset, but with ``hclk`` at 5 ns tick 34 comes later.
 
-Two groups of transfers are left unchecked, because their outcome depends on
-where the handshake stands when a reset arrives. A ``clk_dsp``-side or engine
-access whose address phase ends 4 to 9 edges before the first edge that sees
-the slave's view of ``rst_n`` may finish before the reset or end with ERROR. A transfer within 9
-edges before ``ahb_hresetn`` asserts is dropped or finished, and is not judged.
+A transfer within 9 edges before ``ahb_hresetn`` asserts is dropped or
+finished, and is not judged.
+
+Accesses that rst_n may cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``clk_dsp``-side or engine access whose address phase ends 4 to 9 edges
+before the first edge that sees the slave's view of ``rst_n`` may complete
+before the slave sees the reset, or end with ERROR. Which one depends on
+where the handshake stands, but the response that the receiver gives does
+not. Each receiver holds its read data and error from the act until its next
+act, through its own reset, so an access that completes with OKAY returns
+what the receiver took at the act, and an access that the receiver refuses
+ends with ERROR.
+
+The model judges such an access from the tick A at which its receiver raises
+the acknowledge, against the tick C at which the sequencer closes the clocks
+for the reset. A is the act, or the AHB slot for a table write, or four
+ticks after the act for a ``PATTERN`` read in load mode. The first rule that
+applies gives the expectation:
+
+.. table:: Expected outcome of an access that rst_n may cut
+
+   ===========================================  ===============================================
+   access                                       expected
+   ===========================================  ===============================================
+   refused by the receiver (``PATTERN``         ERROR
+   outside load mode) or by the slave
+   (``DELAY`` below 2)
+   A at C + 2 or later                          ERROR, because the receiver is in reset by
+                                                then and never acknowledges
+   A within one tick of C, or the request       OKAY or ERROR, read data not checked
+   may wait in HS_PENDING
+   A at C - 2 or earlier                        OKAY or ERROR, and an OKAY read returns the
+                                                model's read data
+   ===========================================  ===============================================
+
+The load unit still acts at the tick of the close, which the model does not
+land, so the model settles nothing but a refusal within one tick of C. A
+request waits in HS_PENDING while the slave still sees the acknowledge of the
+previous access to the same side. The model finds the edge at which that
+acknowledge is seen low, with one ``hclk`` edge of margin, but does not time
+the wait itself. A waiting access acts later than the model lands it, so it
+keeps only the two ERROR rules, which hold for any later act. The case marks
+each read with its data checked whose ``rst_n`` falls after the acknowledge,
+so that the bench can count them (bit 7 of the transfer's control word).
 
 Runs
 ----
@@ -146,6 +192,11 @@ Runs
                         access at READY writing entry 15 (DR-13), and every access
                         target in the first ``hclk`` cycle after a 3 ns or 40 ns
                         ``rst_n``, with READY read in every cycle until it rises.
+                        ``reset_read`` follows in the same run.
+   ``reset_read``       ``rst_n`` at eight points from 0.85 ns before to 6.15 ns after
+                        the receiver's acknowledge of reads of each register that
+                        holds a known value, and of refused ``PATTERN`` accesses
+                        (see Receiver responses across rst_n).
    ``reset_ahb``        ``ahb_hresetn`` alone mid-traffic, with the first transfer after
                         it to ``SCRATCH``, an engine register, a table entry, ``CTRL``,
                         ``STATUS``, ``ADAPT`` and a pattern word (DR-3), and
@@ -447,6 +498,71 @@ which no state code reaches, the restart of a power-up count above 19 in
 which no other case reaches. The gate-level runs of the bench were not made
 here, because they need the routed netlist of release 1.2.
 
+Receiver responses across rst_n
+-------------------------------
+
+Each receiver holds its read data and error from the act until its next act,
+and its reset leaves them alone (specification, section Register
+handshakes). The case ``reset_read`` pulls ``rst_n`` low around the
+receiver's acknowledge, where a receiver that cleared its response in reset
+would let the slave complete with OKAY and the cleared data. Until the first
+act after power-up these registers are X in simulation, and the slave copies
+them only during wait states.
+
+``reset_read`` runs after ``reset_dsp`` in the same run, with no framer
+traffic, and takes 10.4 us of simulated time. It first writes one pattern
+word and reads it back in load mode. Then, for each access below and each
+fall point, it writes the known value, makes the access, pulls ``rst_n`` low
+for 3 ns at the fall point, waits for READY, and makes the same access once
+more with its wait states checked. That access must return the reset value
+(``DELAY`` 2, ``GAIN``, the table entry and ``CTRL`` 0), or ERROR for a
+``PATTERN`` access, since load mode is off after the reset. At the end the
+pattern word is read again in load mode and must be unchanged.
+
+.. table:: Accesses of reset_read
+
+   ===========================  ==================  ==================================
+   access                       value before        expected
+   ===========================  ==================  ==================================
+   ``DELAY`` read               0x75                ERROR, or OKAY with the value
+   ``GAIN`` read                0xA5C3              ERROR, or OKAY with the value
+   table read, T(1, 2)[9]       -77 (0xFFFFFFB3)    ERROR, or OKAY with the value
+   ``CTRL`` read                ``LOAD`` 1          ERROR, or OKAY with 1
+   ``PATTERN`` read, load mode  the word, parts     ERROR, or OKAY with the part
+                                0 to 3 in turn
+   ``PATTERN`` read, outside    the same word       ERROR
+   load mode
+   ``PATTERN`` write, outside   the same word       ERROR
+   load mode
+   ===========================  ==================  ==================================
+
+The fall points lie 0.85 ns before and 0.15, 0.65, 1.65, 2.65, 3.65, 4.65 and
+6.15 ns after the receiver's acknowledge, so none lies on a ``clk_dsp`` edge
+(whole ns) or an ``hclk`` edge (300 ps after one). Together they give 56
+falls, 40 of them on reads with data checked. The critical window opens at
+the ``hclk`` edge K at which the slave's first flop takes the acknowledge. A
+fall in the next 0.7 ns puts the receiver's reset on the fourth or fifth tick
+after K, before edge K + 1, while the slave's view of ``rst_n`` falls only at
+the edge at which the access completes. K lies 2.3 ns after the acknowledge
+for the load unit (3.3 ns for a ``PATTERN`` read in load mode), and at one of
+two times in each segment for the engine, so the generator delays an engine
+access by one edge where that puts K 350 ps before the fall. It counts two
+falls in the window for each access, 14 in all, and stops if any access has
+none, if a read lacks its data check or if a refusal expects anything but
+ERROR. The bench prints how the reads ended::
+
+   reads that rst_n may cut: 25 OKAY, 15 ERROR; of them with rst_n after the acknowledge: 25 OKAY, 10 ERROR
+
+The five reads with ``rst_n`` before the acknowledge all end with ERROR. A
+receiver that clears its response in reset fails 14 falls of this case, the
+14 in the window, and one refused ``PATTERN`` read of ``reset_response``
+(run record ``runs/reset_read.rst``).
+
+The ERROR expected when the acknowledge comes two or more ticks after the
+close (table writes in ``dr2_reset`` and ``reset_handshake``) has not been
+seen to fail on a bad input. No mutant of the default draw lies in the
+response registers.
+
 Misses found and fixed
 ----------------------
 
@@ -485,7 +601,7 @@ Mutant survivors
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 the bench must catch 26 and 14 of them. The last run
-(``build/signoff/verif_all``, default seed) caught 29 and 18 and leaves three
+(sign-off run ``signoff_thirteenth``, default seed) caught 29 and 18 and leaves three
 survivors. No test was found for any of them. Each is shown below to change no output for any input
 that the specification allows, and each stays listed as a survivor.
 
@@ -648,7 +764,9 @@ task proves for the real generator, sampled at ``hclk`` edges.
 
 The tables below give the run of release 1.2 (``build/formal_verif``, 19 s in
 all). ``clkgen`` and ``load`` do not read the AHB slave and were not run again,
-so their rows come from run ``build/tbwork/formal/final``.
+so their rows come from run ``build/tbwork/formal/final``, except the ``load``
+rows, which come from its run on the RTL of release 1.3
+(``build/formal``).
 
 .. table:: Formal tasks
 
@@ -660,7 +778,7 @@ so their rows come from run ``build/tbwork/formal/final``.
    clkgen    survivor            abc pdr        every generator output equal at every step    proved, 110 s
    clkgen    negative            abc pdr        the same, with ``dac_rises`` from             fails at step 29
                                                 ``run & fr_phase``
-   load      survivor            abc pdr        every load output equal at every step         proved, 10 s
+   load      survivor            abc pdr        every load output equal at every step         proved, 5 s
    load      negative            abc pdr        the same, without the request rule            fails at step 7
    request   powerup             smtbmc, 162    generator stopped, no request, READY low at   pass, 4 s
                                  steps          step 160, no request from step 96

@@ -173,7 +173,10 @@ class Op:
         self.rdata = 0
         self.rdata_valid = False
         self.land_ps = None
+        self.landed = False
         self.side = None
+        self.near_reset = None
+        self.after_ack = False
 
 
 class Scenario:
@@ -303,7 +306,7 @@ class Model:
                 else:
                     op.rdata = self.scratch_value(scratch_writes, h0)
                 continue
-            state = self.handshake_state(op, h0)
+            state, segment = self.handshake_state(op, h0)
             if state == "refused":
                 # refused in the address phase, so no handshake starts
                 op.resp = RESP_ERROR
@@ -313,7 +316,7 @@ class Model:
                 op.resp = RESP_ERROR
                 continue
             if state == "any":
-                op.check = False
+                op.near_reset = segment
             if not raised:
                 op.check = False
                 continue
@@ -344,15 +347,70 @@ class Model:
         return ready
 
     def handshake_state(self, op, h0):
-        for segment in self.segments:
+        for index, segment in enumerate(self.segments):
             low_from, low_to = segment.hclk_reset_edges
             if low_from <= h0 <= low_to:
-                return "refused"
+                return "refused", index
             if low_from <= h0 + 3 and h0 + 1 <= low_to:
-                return "error"
+                return "error", index
             if low_from <= h0 + 9 and h0 < low_from:
-                return "any"
-        return "ok" if self.ready_at(h0) else "refused"
+                return "any", index
+        return ("ok" if self.ready_at(h0) else "refused"), None
+
+    def receiver_times(self, op, request_edge):
+        """Act and acknowledge of the receiver for a request raised at hclk edge request_edge."""
+        act = landing_ps(op.side, request_edge - 1, self.segments)
+        if op.write and 0x0400 <= op.addr <= 0x07FC:
+            act = table_slot_ps(act, self.segments)
+        ack = act
+        if op.addr >= 0x8000 and not op.write and op.resp != RESP_ERROR:
+            ack += 4 * TICK_PS
+        return act, ack
+
+    def settle_near_reset(self):
+        """Expected outcome of the accesses that a reset may cut short.
+
+        Every such access ends with ERROR unless it completes before the slave
+        sees the reset. If it completes with OKAY, a read returns what its
+        receiver took at the act, which the receiver holds through its reset.
+        """
+        free_edge = {}
+        for op in sorted(self.scenario.ops, key=lambda op: op.cycle):
+            if op.land_ps is None:
+                continue
+
+            # Find where the request can rise. A request waits in HS_PENDING
+            # until the slave sees the previous acknowledge to the same side
+            # fall. The model does not time that wait, so such an access keeps
+            # only the checks that hold for any later act. One edge of margin
+            # covers the slave's sampling of the falling acknowledge.
+            h0 = op.cycle
+            pending = free_edge.get(op.side, h0) > h0
+            request_edge = max(h0 + 1, free_edge.get(op.side, h0) + 1)
+            _, ack = self.receiver_times(op, request_edge)
+            drop = first_hclk_after(ack) + 2
+            ack_low = first_hclk_after(landing_ps(op.side, drop - 1, self.segments)) + 1
+            free_edge[op.side] = ack_low + 1
+            if op.near_reset is None or not op.check:
+                continue
+
+            # Judge from the receiver's acknowledge against the clock stop.
+            # The load unit still acts at the tick of the stop, which the
+            # model does not land, so an acknowledge within a tick of the
+            # stop settles nothing but a refusal.
+            stop = self.segments[op.near_reset - 1].stop
+            _, ack = self.receiver_times(op, h0 + 1)
+            op.after_ack = self.scenario.resets[op.near_reset][0] > ack
+            refused = op.resp == RESP_ERROR
+            if op.addr >= 0x8000 and not op.landed:
+                refused = not self.segments[op.near_reset - 1].final_load
+            if refused or ack >= stop + 2 * TICK_PS:
+                op.resp = RESP_ERROR
+            elif pending or ack > stop - 2 * TICK_PS:
+                op.check = False
+            else:
+                assert op.landed and (op.write or op.rdata_valid)
+                op.resp = RESP_ANY
 
     # datapath and engine
     def run(self):
@@ -364,6 +422,7 @@ class Model:
         self.landings = landings
         for index, segment in enumerate(self.segments):
             self.run_segment(index, segment)
+        self.settle_near_reset()
         return self
 
     def run_segment(self, index, segment):
@@ -433,6 +492,7 @@ class Model:
 
             # take read data before the edge
             for op in landings_now:
+                op.landed = True
                 if op.write:
                     continue
                 addr = op.addr
@@ -672,6 +732,7 @@ class Model:
 
         segment.dac_edges = last_tick // 2 + 1
         segment.fr_edges = last_tick // 4 + 1
+        segment.final_load = ctrl_load
 
     def plant(self, index, edge, output):
         scenario = self.scenario

@@ -326,7 +326,7 @@ def finish(builder, out_dir, end_ns):
     model.run()
 
     for op in scenario.ops:
-        if op.check and op.resp == RESP_OKAY and not op.write and op.side in ("dsp", "engine"):
+        if op.check and op.resp != RESP_ERROR and not op.write and op.side in ("dsp", "engine"):
             assert op.rdata_valid, f"read at cycle {op.cycle} of {op.addr:#x} never landed"
     directory = os.path.join(out_dir, scenario.name)
     os.makedirs(directory, exist_ok=True)
@@ -351,16 +351,18 @@ def finish(builder, out_dir, end_ns):
     lines = []
     for op in scenario.ops:
         resp = op.resp if op.check else RESP_ANY
-        check_data = int(op.check and op.resp == RESP_OKAY and not op.write and op.side not in ("idle",))
+        check_data = int(op.check and op.resp != RESP_ERROR and not op.write and op.side not in ("idle",))
         control = int(op.write) | (op.size << 1) | (resp << 4) | (check_data << 6) | (op.htrans << 8)
+        control |= int(check_data and op.resp == RESP_ANY and op.after_ack) << 7
         control |= (0 if op.hsel else 1) << 10
-        if op.check and op.waits is not None:
+        if op.check and op.resp != RESP_ANY and op.waits is not None:
             control |= (1 << 11) | (op.waits << 12)
         lines.append(hex_line(op.cycle, 8) + hex_line(op.addr, 4) + hex_line(control, 4)
                      + hex_line(op.wdata, 8) + hex_line(op.rdata, 8))
     write_file(builder.header, os.path.join(directory, "ahb.hex"), lines,
                "AHB transfer: address phase hclk edge, haddr, control, hwdata, expected hrdata; control holds write, "
-               "size, response, data check, htrans, not hsel, wait check and wait states from bit 0 up")
+               "size, response, data check, rst_n after the acknowledge, htrans, not hsel, wait check and wait "
+               "states from bit 0 up")
 
     events = []
     for fall, rise in scenario.resets[1:]:
@@ -875,6 +877,115 @@ def run_reset_response(out):
     return model
 
 
+# Fall points against the receiver's acknowledge. None lies on a clk_dsp edge
+# (whole ns) or an hclk edge (300 ps after one).
+READ_FALLS_PS = (-850, 150, 650, 1650, 2650, 3650, 4650, 6150)
+READ_WORD = (1, 3, RESTRICTED[9])
+
+# name, address, write, write data, load mode, and the access that sets the
+# value to read
+READ_ACCESSES = (
+    ("delay", ADDR_DELAY, False, 0, False, (ADDR_DELAY, 0x75)),
+    ("gain", ADDR_GAIN, False, 0, False, (ADDR_GAIN, 0xA5C3)),
+    ("table", table_address(1, 2, 9), False, 0, False, (table_address(1, 2, 9), -77 & 0xFF)),
+    ("ctrl", ADDR_CTRL, False, 0, True, (ADDR_CTRL, 1)),
+    ("pattern load", None, False, 0, True, (ADDR_CTRL, 1)),
+    ("pattern no load", None, False, 0, False, None),
+    ("pattern write", None, True, 0xC3C3A5A5, False, None),
+)
+
+
+def acknowledge_ps(b, addr, write, load_mode, h0):
+    """Edge at which the receiver raises the acknowledge of an access whose address phase ends at h0."""
+    side = decode(Op(h0, addr, write))
+    ack = landing_ps(side, h0, b.segments)
+    if side == "engine" and write and 0x0400 <= addr <= 0x07FC:
+        ack = table_slot_ps(ack, b.segments)
+    if addr >= 0x8000 and not write and load_mode:
+        ack += 4 * TICK_PS
+    return ack
+
+
+def run_reset_read(out):
+    b = Builder("reset_read", 1401, "rst_n from 1 ns before to 6 ns after a receiver's acknowledge")
+    b.scenario.plant_delay = 4
+    b.scenario.plant_position = 6
+    b.first_ready()
+    group, slice_index, word = READ_WORD
+    pattern = PATTERN[(4 * group + slice_index, word)]
+
+    # write the pattern word and read it back
+    b.label("pattern word")
+    b.write(ADDR_CTRL, 1)
+    for part in range(4):
+        b.write(pattern_address(group, slice_index, word, part), (pattern >> (32 * part)) & 0xFFFFFFFF)
+    for part in range(4):
+        b.read(pattern_address(group, slice_index, word, part))
+    b.write(ADDR_CTRL, 0)
+
+    # Set the value, make the access, drop rst_n against its acknowledge,
+    # and read the register again once READY is back
+    accesses = []
+    window = {}
+    for name, addr, write, wdata, load_mode, setup in READ_ACCESSES:
+        for n, offset in enumerate(READ_FALLS_PS):
+            b.label(f"{name} {offset:+d}")
+            if addr is None:
+                target = pattern_address(group, slice_index, word, n % 4)
+            else:
+                target = addr
+            if setup is not None:
+                b.write(*setup)
+
+            # Delay the access by an edge when that puts the slave's first
+            # acknowledge flop 350 ps before the fall. The load unit's
+            # acknowledge keeps one phase against hclk, and the engine's takes
+            # one of two in each segment.
+            ack = acknowledge_ps(b, target, write, load_mode, b.cursor)
+            later = acknowledge_ps(b, target, write, load_mode, b.cursor + 1)
+            if hclk_time(first_hclk_after(later)) == later + offset - 350:
+                b.cursor += 1
+                ack = later
+            accesses.append((b.op(target, write, wdata), addr is None and not load_mode))
+            b.reset(ack + offset)
+            b.ready_status()
+
+            # Count the falls at which a receiver that clears its response at
+            # reset does so between the slave's two acknowledge flops, while
+            # the slave still completes the access
+            stop = b.segments[-2].stop
+            first_flop = first_hclk_after(ack)
+            low_from, _ = b.segments[-1].hclk_reset_edges
+            if hclk_time(first_flop) < stop + TICK_PS < hclk_time(first_flop + 1) and first_flop + 2 < low_from:
+                window[name] = window.get(name, 0) + 1
+            checked_access(b, target, error=addr is None)
+
+    # the pattern word is unchanged by the refused writes
+    b.label("pattern word again")
+    b.write(ADDR_CTRL, 1)
+    for part in range(4):
+        b.read(pattern_address(group, slice_index, word, part))
+    b.write(ADDR_CTRL, 0)
+    b.wait_ns(200)
+    model = finish(b, out, 300)
+
+    # check that the case holds what the test plan says
+    for op, refused in accesses:
+        assert op.near_reset is not None and op.check, f"access at hclk {op.cycle} not judged"
+        if refused:
+            assert op.resp == RESP_ERROR, f"pattern access at hclk {op.cycle} not refused"
+        else:
+            assert op.resp == RESP_ANY and op.rdata_valid, f"read at hclk {op.cycle} has no data check"
+    assert all(window.get(access[0]) for access in READ_ACCESSES), window
+    reads = sum(1 for op, refused in accesses if not refused)
+    after = sum(1 for op, refused in accesses if not refused and op.after_ack)
+    print(f"reset_read: {len(accesses)} rst_n falls, {reads} reads with data checked ({after} with rst_n after the "
+          f"acknowledge), {len(accesses) - reads} refusals")
+    print("reset_read: falls at which a response cleared by the receiver's reset would complete the access: "
+          + ", ".join(f"{name} {count}" for name, count in window.items()))
+    return model
+
+
 def run_dr4(out):
     b = Builder("dr4_delay", 801, "DR-4: d = 2 and 127, adaptation enabled at READY, d changed while adapting")
     b.scenario.plant_delay = 2
@@ -1364,6 +1475,7 @@ RUNS = {
     "reset_random": run_reset_random,
     "reset_handshake": run_reset_handshake,
     "reset_response": run_reset_response,
+    "reset_read": run_reset_read,
     "dr4_delay": run_dr4,
     "dr6_slots": run_dr6,
     "load_errors": run_load_errors,

@@ -454,6 +454,8 @@ module tb_helvite_dpd;
   int  ops_error;
   int  longest_waits;
   int  hung_op;
+  int  cut_okay [0:1];
+  int  cut_error [0:1];
   bit  previous_ready;
   bit  previous_resp;
   longint edge_index;
@@ -508,6 +510,13 @@ module tb_helvite_dpd;
       fail($sformatf("transfer %0d (read %04x at hclk %0d): hrdata %08x, expected %08x", n, ops[n][95:80],
                      op_cycle(n), rdata, ops[n][31:0]));
     end
+
+    // Count the reads that rst_n may cut, by outcome and by whether rst_n
+    // fell after the receiver's acknowledge
+    if (expected_resp == 2'd2 && control[6]) begin
+      if (resp) cut_error[control[7]]++;
+      else cut_okay[control[7]]++;
+    end
   endtask
 
   task automatic drop(int n);
@@ -527,6 +536,8 @@ module tb_helvite_dpd;
     ops_error = 0;
     longest_waits = 0;
     hung_op = -1;
+    cut_okay = '{0, 0};
+    cut_error = '{0, 0};
     previous_ready = 1;
     previous_resp = 0;
     edge_index = 0;
@@ -677,6 +688,8 @@ module tb_helvite_dpd;
              dac_mismatches, ops_done, ops_error);
     $display("longest transfer %0d wait states; rst_n falls: %0d judged between hclk edges, %0d within %0d ps after one",
              longest_waits, falls_judged, falls_near_edge, OUTPUT_SETTLE_PS);
+    $display("reads that rst_n may cut: %0d OKAY, %0d ERROR; of them with rst_n after the acknowledge: %0d OKAY, %0d ERROR",
+             cut_okay[0] + cut_okay[1], cut_error[0] + cut_error[1], cut_okay[1], cut_error[1]);
     if (config_data[11] != NONE && stream_first_ps != NONE && stream_last_ps != NONE) begin
       real samples;
       samples = 16.0 * real'(config_data[12] - config_data[11]) / ((stream_last_ps - stream_first_ps) / 1000.0);
