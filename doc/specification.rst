@@ -10,9 +10,10 @@ sends a 256-bit word to the dual DAC every 500 MHz cycle. An adaptation engine
 compares monitor photodiode samples with the intended intensity and trains the
 correction tables by sign-error LMS.
 
-This document describes release 1.2. Release 1.0 lacks the clip guard
+This document describes release 1.3. Release 1.0 lacks the clip guard
 (section Clip guard) and the AHB slave's own synchronizer for ``rst_n``
-(section Resets).
+(section Resets). Releases 1.0 to 1.2 clear the handshake receivers' read
+data and error with their reset (section Register handshakes).
 
 The block is ``helvite_dpd``, one flat level in ASAP7, timed at 1.0 GHz at the
 SS corner (0.63 V, 100 C). The ports and registers are in the interface

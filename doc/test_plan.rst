@@ -559,8 +559,17 @@ receiver that clears its response in reset fails 14 falls of this case, the
 (run record ``runs/reset_read.rst``).
 
 The ERROR expected when the acknowledge comes two or more ticks after the
-close (table writes in ``dr2_reset`` and ``reset_handshake``) has not been
-seen to fail on a bad input. No mutant of the default draw lies in the
+close decides one table write in each of ``dr2_reset`` and
+``reset_handshake``. Both fail on a slave whose ``HS_WAIT`` state goes to
+``IDLE`` instead of ``ERROR_FIRST`` when it sees the reset, since the writes
+then end with OKAY. A sequencer that closes the clocks four ticks late and an
+engine whose slot and receiver ignore their reset leave both writes with
+ERROR, because their acknowledges would come after ``rst_n`` falls and the
+slave sees the reset first (run record ``runs/reset_read.rst``). The model
+places the slot of the ``dr2_reset`` write at three ticks after the close,
+from the tick grid of the segment after the reset, while the engine's slot
+comes one tick after the close. There the model should check nothing, so this
+expectation is stricter than the rule and can only fail a correct design. No mutant of the default draw lies in the
 response registers.
 
 Misses found and fixed

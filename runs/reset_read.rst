@@ -68,3 +68,37 @@ The formal run ``load`` reads ``dpd_load`` and was run again: its survivor
 task is proved in 5 s and its negative task fails at step 7, as before.
 Coverage and mutants on release 1.3 are those of the sign-off run
 ``signoff_thirteenth``.
+
+Bad input for the close rule
+----------------------------
+
+The rule that an acknowledge two or more ticks after the close expects ERROR
+decides one table write in each of ``dr2_reset`` (transfer 539) and
+``reset_handshake`` (transfer 623), and no other transfer of the cases. Three
+faults were run in scratch copies of the RTL of release 1.3, each with
+``signoff run --only lock,design,bench`` and a run list cut to those two runs.
+
+.. table:: The two writes against three faults
+
+   ==============================================  =====  =====  =====================================
+   RTL                                             539    623    other failures
+   ==============================================  =====  =====  =====================================
+   release 1.3                                     ERROR  ERROR  none
+   sequencer closes the clocks four ticks late     ERROR  ERROR  2,563 (edges, DAC words, READY)
+   engine slot and receiver with no reset          ERROR  ERROR  none
+   ``HS_WAIT`` goes to ``IDLE`` at the lane reset  OKAY   OKAY   30 transfers of ``reset_handshake``
+                                                                 and ``reset_response``
+   ==============================================  =====  =====  =====================================
+
+For example::
+
+   ERROR 27992.200 ns: transfer 623 (write 04a0 at hclk 5593): response 0, expected 1
+
+Both acknowledges would come after ``rst_n`` falls, so the slave sees the
+reset before it could see the acknowledge, and only the slave fault changed
+the response. The other 30 failures of that fault are accesses that the slave
+sees the reset in. The model places the slot of transfer 539 three ticks after
+the close, from the tick grid of the segment after the reset, while the
+engine's slot comes one tick after the close, where the model should check
+nothing. Coverage, mutants and gate-level runs were not repeated for these
+faults.
