@@ -425,6 +425,12 @@ then every access to the ``clk_dsp`` side ends with ERROR. ``ahb_hresetn``
 resets only the AHB slave. It must be released synchronously to ``hclk``,
 and the slave accepts a transfer in the first ``hclk`` cycle after it.
 
+At power-up the sequencer starts from an unknown state, so ``fr_clk``,
+``mon_clk`` and ``dac_clk`` can pulse before it has stopped, up to the 68th
+``clk_dsp`` edge of the power-up reset. The framer, the monitor ADC and the
+DAC must ignore these pulses, for example by being held in reset until
+``rst_n`` rises.
+
 .. table:: Minimum reset lengths (Helvite-DPD specification, section Resets)
 
    =================  ============================================================

@@ -604,8 +604,11 @@ start that it begins, so a longer reset changes only when tick 0 comes. At
 power-up the sequencer starts from an unknown state and can need up to about 50
 ticks to finish a stop. After 64 ticks of ``hold`` the sequencer forces its
 stopped state, which it has reached by then in any case, so that a four-state
-simulation also settles. Hold ``rst_n`` low for at least 80 ``clk_dsp`` cycles
-after ``clk_dsp`` starts. Tick 0 then comes 14 edges after ``rst_n`` rises.
+simulation also settles. Until that stop, ``fr_clk``, ``mon_clk`` and
+``dac_clk`` can pulse, at the latest on the 68th ``clk_dsp`` edge of the
+power-up reset. Hold ``rst_n`` low for at least 80 ``clk_dsp``
+cycles after ``clk_dsp`` starts. Tick 0 then comes 14 edges after ``rst_n``
+rises.
 
 ``ahb_hresetn``
 ~~~~~~~~~~~~~~~

@@ -70,8 +70,10 @@ netlist as well as on the RTL. It also prints how many of the reads that
 ``rst_n`` may cut (see below) ended with OKAY and with ERROR, in all and for
 those with ``rst_n`` falling after the receiver's acknowledge.
 
-Forwarded clocks are judged from 20 ns of simulated time, once the power-up
-``rst_n`` has acted, because a random start state may pulse them earlier.
+Forwarded clocks are judged from 70 ns of simulated time, once the power-up
+``rst_n`` has acted, because a random start state may pulse them until the
+sequencer forces its stop 64 ticks after ``hold`` (specification, section
+Resets), which is at 68 ns at the latest.
 
 AHB expectations
 ~~~~~~~~~~~~~~~~
@@ -574,6 +576,25 @@ response registers.
 
 Misses found and fixed
 ----------------------
+
+Forwarded clock pulse at 21 ns from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off run of release 1.3 (``signoff_thirteenth``) failed its
+gate-level simulation on the final netlist from the second random start, in
+all 12 runs, while the synthesized netlist and the other starts passed::
+
+   ERROR 21.000 ns: fr_clk edge 0 of segment 0 at 21000 ps, expected 94000 ps
+
+The bench then judged forwarded clocks from 20 ns, but a random start state
+can leave the sequencer open or starting, and its stop can take up to 64
+ticks after ``hold``. From that start, ``fr_clk``, ``mon_clk`` and
+``dac_clk`` rose once at 21 ns, and every later edge was counted one place
+early. A scratch simulation of ``dpd_clkgen`` alone from 3,000 random starts,
+with ``rst_n`` low from time 0, gave forwarded edges in 1,202 of them, the
+last at 23 ns. The bench now judges forwarded clocks from 70 ns, after the
+forced stop. The netlists of releases 1.0 to 1.2 passed with 20 ns because
+their random starts gave no forwarded edge after 20 ns.
 
 STATUS read READY high in the first cycle after a short rst_n
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,9 +14,10 @@ module tb_helvite_dpd;
   localparam longint NONE = -1;
   // cell models may add a few ps on the forwarded clocks
   localparam longint SKEW_PS = 50;
-  // Forwarded clocks are judged only once the power-up rst_n has acted, because
-  // a random start state may pulse them before the sequencer sees hold.
-  localparam longint SETTLE_PS = 20000;
+  // Forwarded clocks are judged only once the power-up rst_n has acted. A
+  // random start state may pulse them until the sequencer forces its stop, 64
+  // ticks after hold, so the last such edge can come at 68 ns.
+  localparam longint SETTLE_PS = 70000;
   localparam longint HCLK_PS = 5000;
   // The netlist's outputs are taken as settled 1 ns after an hclk edge, and
   // probed 50 ps after an rst_n fall and 50 ps before the next edge.
