@@ -14,17 +14,20 @@ on the east end. The function, the clocks and the resets are given in the
 Helvite-DPD specification, and the ports, budgets and registers in the
 Helvite-DPD interface.
 
-This guide tells you how to place, connect and time release 1.2 of the block
+This guide tells you how to place, connect and time release 1.3 of the block
 in a chip. Every figure in its tables is written by ``make handoff`` and copied
 here by ``make handoff-doc``. The figures shown come from the final database
-of run ``signoff_twelfth``, extracted with the final stage's commands, and
+of run ``signoff_thirteenth``, extracted with the final stage's commands, and
 from the sign-off run of the same run, which judged that same database and
 gave SIGNOFF PASS. Each table names its source again.
 
 Release 1.0 lacks the clip guard (Helvite-DPD specification, section Clip
 guard), so its ``ADAPT`` has no CLIP (bit 16) or CLIPPED (bit 24), and both
 read as zero. ``ID`` is the same in every release, so firmware tells release
-1.0 apart only by writing CLIP and reading it back.
+1.0 apart only by writing CLIP and reading it back. In releases 1.0 to 1.2 a
+read whose acknowledge comes just before ``rst_n`` falls can complete with
+OKAY and return 0, so firmware for those releases should not trust a read
+made while ``rst_n`` may fall.
 
 Hand-off views
 --------------
@@ -94,8 +97,8 @@ Ports
 
 .. figures: ports
 
-Pins of the final database of run signoff_twelfth (6_final.odb and
-6_final.spef, sha256 e84f6005c547). Offsets are in um from the west end (north
+Pins of the final database of run signoff_thirteenth (6_final.odb and
+6_final.spef, sha256 9fdf170fd9a2). Offsets are in um from the west end (north
 and south sides) or from the south end (east and west sides) of the outline, to
 the middle of the pin.
 
@@ -120,50 +123,50 @@ the middle of the pin.
    ``ahb_hwdata[0:31]``   in   east   M4     61.452 to 89.100    0.892
    ``ahb_hwrite``         in   east   M4     90.012              -
    ``scan_in[0]``         in   north  M5     9.756               -
-   ``scan_out[0]``        out  north  M5     24.972              -
-   ``scan_in[1]``         in   north  M5     40.188              -
-   ``scan_out[1]``        out  north  M5     55.356              -
-   ``scan_in[2]``         in   north  M5     70.572              -
-   ``scan_out[2]``        out  north  M5     85.788              -
-   ``scan_in[3]``         in   north  M5     100.956             -
-   ``scan_out[3]``        out  north  M5     116.172             -
-   ``scan_in[4]``         in   north  M5     131.388             -
-   ``scan_out[4]``        out  north  M5     146.604             -
-   ``scan_in[5]``         in   north  M5     161.772             -
-   ``scan_out[5]``        out  north  M5     176.988             -
-   ``scan_in[6]``         in   north  M5     192.204             -
-   ``scan_out[6]``        out  north  M5     207.420             -
-   ``scan_in[7]``         in   north  M5     222.588             -
-   ``scan_out[7]``        out  north  M5     237.804             -
-   ``fr_data[0:31]``      in   north  M5     247.500 to 253.116  0.181
-   ``fr_clk``             out  north  M5     253.308             -
-   ``fr_strobe``          in   north  M5     253.500             -
-   ``fr_data[32:63]``     in   north  M5     253.692 to 259.308  0.181
-   ``scan_in[8]``         in   north  M5     267.612             -
-   ``scan_out[8]``        out  north  M5     279.996             -
-   ``scan_in[9]``         in   north  M5     292.380             -
-   ``scan_out[9]``        out  north  M5     304.764             -
-   ``scan_in[10]``        in   north  M5     317.148             -
-   ``scan_out[10]``       out  north  M5     329.532             -
-   ``scan_in[11]``        in   north  M5     341.964             -
-   ``scan_out[11]``       out  north  M5     354.348             -
-   ``scan_in[12]``        in   north  M5     366.732             -
-   ``scan_out[12]``       out  north  M5     379.116             -
-   ``scan_in[13]``        in   north  M5     391.500             -
-   ``scan_out[13]``       out  north  M5     403.884             -
-   ``scan_in[14]``        in   north  M5     416.268             -
-   ``scan_out[14]``       out  north  M5     428.652             -
-   ``scan_in[15]``        in   north  M5     441.084             -
-   ``scan_out[15]``       out  north  M5     453.468             -
-   ``dac_data[0:63]``     out  south  M5     75.084 to 132.156   0.906
-   ``dac_data[64:127]``   out  south  M5     170.988 to 228.060  0.906
-   ``scan_mode``          in   south  M5     251.484             -
-   ``rst_n``              in   south  M5     252.444             -
-   ``clk_dsp``            in   south  M5     253.404             -
-   ``dac_clk``            out  south  M5     254.364             -
-   ``scan_en``            in   south  M5     255.324             -
-   ``dac_data[128:191]``  out  south  M5     278.748 to 335.628  0.903
-   ``dac_data[192:255]``  out  south  M5     374.412 to 431.100  0.900
+   ``scan_out[0]``        out  north  M5     24.876              -
+   ``scan_in[1]``         in   north  M5     40.044              -
+   ``scan_out[1]``        out  north  M5     55.164              -
+   ``scan_in[2]``         in   north  M5     70.332              -
+   ``scan_out[2]``        out  north  M5     85.500              -
+   ``scan_in[3]``         in   north  M5     100.620             -
+   ``scan_out[3]``        out  north  M5     115.788             -
+   ``scan_in[4]``         in   north  M5     130.908             -
+   ``scan_out[4]``        out  north  M5     146.076             -
+   ``scan_in[5]``         in   north  M5     161.244             -
+   ``scan_out[5]``        out  north  M5     176.364             -
+   ``scan_in[6]``         in   north  M5     191.532             -
+   ``scan_out[6]``        out  north  M5     206.652             -
+   ``scan_in[7]``         in   north  M5     221.820             -
+   ``scan_out[7]``        out  north  M5     236.988             -
+   ``fr_data[0:31]``      in   north  M5     246.636 to 252.252  0.181
+   ``fr_clk``             out  north  M5     252.444             -
+   ``fr_strobe``          in   north  M5     252.636             -
+   ``fr_data[32:63]``     in   north  M5     252.828 to 258.444  0.181
+   ``scan_in[8]``         in   north  M5     266.748             -
+   ``scan_out[8]``        out  north  M5     279.228             -
+   ``scan_in[9]``         in   north  M5     291.660             -
+   ``scan_out[9]``        out  north  M5     304.092             -
+   ``scan_in[10]``        in   north  M5     316.524             -
+   ``scan_out[10]``       out  north  M5     329.004             -
+   ``scan_in[11]``        in   north  M5     341.436             -
+   ``scan_out[11]``       out  north  M5     353.868             -
+   ``scan_in[12]``        in   north  M5     366.300             -
+   ``scan_out[12]``       out  north  M5     378.780             -
+   ``scan_in[13]``        in   north  M5     391.212             -
+   ``scan_out[13]``       out  north  M5     403.644             -
+   ``scan_in[14]``        in   north  M5     416.076             -
+   ``scan_out[14]``       out  north  M5     428.556             -
+   ``scan_in[15]``        in   north  M5     440.988             -
+   ``scan_out[15]``       out  north  M5     453.420             -
+   ``dac_data[0:63]``     out  south  M5     74.844 to 131.532   0.900
+   ``dac_data[64:127]``   out  south  M5     170.316 to 227.196  0.903
+   ``scan_mode``          in   south  M5     250.620             -
+   ``rst_n``              in   south  M5     251.580             -
+   ``clk_dsp``            in   south  M5     252.540             -
+   ``dac_clk``            out  south  M5     253.500             -
+   ``scan_en``            in   south  M5     254.460             -
+   ``dac_data[128:191]``  out  south  M5     277.884 to 334.764  0.903
+   ``dac_data[192:255]``  out  south  M5     373.596 to 431.100  0.913
    ``mon_data[0:11]``     in   west   M4     30.012 to 59.868    2.714
    ``mon_clk``            out  west   M4     62.604              -
    =====================  ===  =====  =====  ==================  ========
@@ -195,8 +198,8 @@ gated copy of ``clk_dac``. In scan shift every root selects ``clk_dsp``.
 .. figures: clocks
 
 Latency from the clock port to the register and SRAM clock pins, early / mean /
-late, in ps, from the final database of run signoff_twelfth (6_final.odb and
-6_final.spef, sha256 e84f6005c547), functional mode. The mean is the one the
+late, in ps, from the final database of run signoff_thirteenth (6_final.odb and
+6_final.spef, sha256 9fdf170fd9a2), functional mode. The mean is the one the
 port budgets count from.
 
 .. table:: Insertion delay by corner
@@ -204,11 +207,11 @@ port budgets count from.
    =================  ===============  ===============  ===============  ====
    clock              SS               TT               FF               pins
    =================  ===============  ===============  ===============  ====
-   ``clk_dsp``        24 / 294 / 343   18 / 229 / 269   16 / 196 / 233   9178
-   ``clk_dac``        290 / 332 / 375  221 / 257 / 291  184 / 217 / 247  1184
-   ``clk_dac_gated``  273 / 313 / 366  205 / 235 / 277  169 / 194 / 230  71
-   ``clk_fr``         267 / 300 / 327  206 / 228 / 248  174 / 190 / 205  78
-   ``hclk``           114 / 141 / 177  84 / 104 / 131   69 / 86 / 108    138
+   ``clk_dsp``        24 / 290 / 336   18 / 226 / 262   15 / 192 / 224   9178
+   ``clk_dac``        292 / 337 / 401  225 / 261 / 311  190 / 221 / 265  1184
+   ``clk_dac_gated``  303 / 345 / 401  231 / 263 / 307  193 / 219 / 257  71
+   ``clk_fr``         264 / 302 / 330  206 / 230 / 250  176 / 192 / 207  78
+   ``hclk``           114 / 141 / 179  84 / 105 / 132   69 / 87 / 111    138
    =================  ===============  ===============  ===============  ====
 
 .. end figures
@@ -220,20 +223,20 @@ trees, so their delay from ``clk_dsp`` includes the divider and the tree.
 
 Rising edge of each forwarded clock at its pin after the rising edge of
 ``clk_dsp`` at its pin, early to late with the constraints' derates, in ps,
-from the final database of run signoff_twelfth (6_final.odb and 6_final.spef,
-sha256 e84f6005c547).
+from the final database of run signoff_thirteenth (6_final.odb and
+6_final.spef, sha256 9fdf170fd9a2).
 
 .. table:: Forwarded clocks
 
    ===========  =====  ==============  ==============  ==============
    clock        mode   SS              TT              FF
    ===========  =====  ==============  ==============  ==============
-   ``dac_clk``  func   255.6 to 296.8  185.8 to 215.2  148.4 to 171.2
-   ``dac_clk``  shift  204.6 to 237.2  148.2 to 171.3  117.9 to 135.7
-   ``fr_clk``   func   331.6 to 384.5  246.8 to 285.5  200.9 to 231.6
-   ``fr_clk``   shift  280.3 to 324.4  208.9 to 241.2  170.2 to 195.7
-   ``mon_clk``  func   323.0 to 374.7  243.1 to 281.6  199.9 to 230.9
-   ``mon_clk``  shift  271.7 to 314.6  205.3 to 237.3  169.2 to 195.0
+   ``dac_clk``  func   254.1 to 294.9  184.4 to 213.5  147.1 to 169.6
+   ``dac_clk``  shift  204.1 to 236.7  147.8 to 170.8  117.5 to 135.3
+   ``fr_clk``   func   333.9 to 386.9  248.3 to 287.1  202.1 to 232.7
+   ``fr_clk``   shift  282.6 to 327.0  210.8 to 243.3  171.9 to 197.7
+   ``mon_clk``  func   318.7 to 369.6  242.4 to 280.6  201.5 to 232.6
+   ``mon_clk``  shift  267.4 to 309.7  204.9 to 236.8  171.3 to 197.6
    ===========  =====  ==============  ==============  ==============
 
 .. end figures
@@ -296,16 +299,16 @@ the pins, after the forwarded clock edge that launches it at its pin. For
 ``dac_data``, how long before the next ``dac_clk`` edge each word is valid /
 how long after that edge it is held, at the pins. All in ps, with the block's
 uncertainty, from the budgets and the slack on the final database of run
-signoff_twelfth (6_final.odb and 6_final.spef, sha256 e84f6005c547).
+signoff_thirteenth (6_final.odb and 6_final.spef, sha256 9fdf170fd9a2).
 
 .. table:: Source-synchronous windows at the pins
 
    ==========================  ===========  ============  ===========  ===========
    ports                       clock        SS            TT           FF
    ==========================  ===========  ============  ===========  ===========
-   ``fr_data``, ``fr_strobe``  ``fr_clk``   -136 to 3655  -85 to 3733  -54 to 3772
-   ``mon_data``                ``mon_clk``  -142 to 3652  -94 to 3718  -62 to 3757
-   ``dac_data``                ``dac_clk``  1448 / 186    1596 / 136   1683 / 107
+   ``fr_data``, ``fr_strobe``  ``fr_clk``   -135 to 3658  -85 to 3736  -55 to 3775
+   ``mon_data``                ``mon_clk``  -137 to 3644  -90 to 3712  -60 to 3751
+   ``dac_data``                ``dac_clk``  1409 / 188    1572 / 141   1668 / 114
    ==========================  ===========  ============  ===========  ===========
 
 .. end figures
@@ -349,32 +352,32 @@ instance's name in front of every pin. That was not tried here.
 .. figures: slack
 
 Worst setup / hold slack in ps against the block's own constraints, from the
-final database of run signoff_twelfth (6_final.odb and 6_final.spef, sha256
-e84f6005c547) (a dash: no such path in that mode).
+final database of run signoff_thirteenth (6_final.odb and 6_final.spef, sha256
+9fdf170fd9a2) (a dash: no such path in that mode).
 
 .. table:: Slack by port group
 
    =========  =====  ==============  ==============  =============
    ports      mode   SS              TT              FF
    =========  =====  ==============  ==============  =============
-   framer     func   2055.0 / 135.6  2133.2 / 85.0   2172.3 / 54.0
-   framer     shift  6600.3 / 87.0   6675.3 / 59.2   6710.9 / 42.8
-   monitor    func   1652.3 / 141.8  1718.1 / 93.6   1756.5 / 61.7
-   monitor    shift  6589.0 / 103.2  6656.7 / 71.9   6694.4 / 51.4
-   dac        func   648.2 / 86.3    795.6 / 35.7    883.3 / 6.8
-   dac        shift  6452.6 / 141.7  6590.5 / 87.8   6674.2 / 55.2
-   ahb_in     func   1501.7 / 48.3   1780.0 / 19.3   1918.5 / 11.7
-   ahb_in     shift  6001.7 / 48.3   6280.0 / 19.3   6418.5 / 11.7
-   ahb_out    func   1500.5 / 161.1  1726.8 / 115.0  1869.5 / 77.9
-   ahb_out    shift  6000.5 / 161.1  6226.8 / 115.0  6369.5 / 77.9
-   scan_in    func   1717.0 / -      1814.3 / -      1859.9 / -
-   scan_in    shift  6518.6 / 76.6   6630.5 / 33.0   6676.6 / 20.4
-   scan_out   func   1689.7 / -      1774.8 / -      1825.2 / -
-   scan_out   shift  6551.7 / 123.0  6644.6 / 80.7   6696.0 / 54.9
-   scan_en    shift  5928.3 / 83.9   6151.5 / 32.3   6279.1 / 11.1
-   rst_n      func   1953.3 / -      1967.7 / -      1975.7 / -
-   all paths  func   81.0 / 20.2     347.6 / 10.6    494.4 / 3.8
-   all paths  shift  622.1 / 20.3    1034.9 / 11.8   1254.1 / 4.7
+   framer     func   2057.8 / 134.9  2135.8 / 85.1   2175.5 / 54.7
+   framer     shift  6608.0 / 82.0   6681.7 / 54.9   6716.4 / 38.1
+   monitor    func   1644.2 / 137.0  1712.0 / 90.5   1750.9 / 59.9
+   monitor    shift  6578.9 / 101.2  6651.5 / 66.4   6691.0 / 43.2
+   dac        func   608.9 / 88.1    772.3 / 40.9    868.0 / 13.8
+   dac        shift  6411.1 / 144.5  6565.6 / 94.7   6658.6 / 65.2
+   ahb_in     func   1566.2 / 34.6   1808.5 / 22.5   1937.5 / 9.6
+   ahb_in     shift  6066.2 / 34.6   6308.5 / 22.5   6437.5 / 9.6
+   ahb_out    func   1474.2 / 180.9  1723.6 / 117.5  1869.2 / 79.8
+   ahb_out    shift  5974.2 / 180.9  6223.6 / 117.5  6369.2 / 79.8
+   scan_in    func   1735.9 / -      1826.7 / -      1875.9 / -
+   scan_in    shift  6532.7 / 56.2   6639.4 / 31.0   6696.6 / 18.8
+   scan_out   func   1703.7 / -      1798.4 / -      1850.4 / -
+   scan_out   shift  6574.5 / 127.7  6660.9 / 87.5   6708.2 / 64.0
+   scan_en    shift  5886.3 / 62.5   6118.8 / 30.2   6250.7 / 9.7
+   rst_n      func   1952.8 / -      1967.3 / -      1975.3 / -
+   all paths  func   119.9 / 8.8     374.4 / 6.0     506.3 / 5.0
+   all paths  shift  539.7 / 8.5     975.8 / 5.6     1215.4 / 4.1
    =========  =====  ==============  ==============  =============
 
 .. end figures
@@ -399,15 +402,15 @@ build/flow/results/6_final.spef.
 ::
 
    corner pair                    paths  dsp_min  dsp_max  div_min  div_max   skew result
-   SS     clk_dsp/clk_dac          2174    297.4    326.1    224.0    367.2   73.4     ok
-   SS     clk_dsp/clk_dac_gated       2     93.1     93.1    124.9    124.9   31.7     ok
-   SS     clk_dsp/clk_fr            128    297.4    326.2    293.3    326.7   12.9     ok
-   TT     clk_dsp/clk_dac          2174    227.3    256.1    165.6    285.2   61.7     ok
-   TT     clk_dsp/clk_dac_gated       2     66.9     66.9     90.0     90.0   23.2     ok
-   TT     clk_dsp/clk_fr            128    227.3    255.5    225.1    247.3   15.8     ok
-   FF     clk_dsp/clk_dac          2174    190.7    220.3    134.8    242.5   55.9     ok
-   FF     clk_dsp/clk_dac_gated       2     53.2     53.2     71.4     71.4   18.2     ok
-   FF     clk_dsp/clk_fr            128    190.7    219.9    189.2    205.3   18.6     ok
+   SS     clk_dsp/clk_dac          2096    274.2    327.6    221.4    371.8   58.5     ok
+   SS     clk_dsp/clk_dac_gated       2     93.4     93.4    123.4    123.4   29.9     ok
+   SS     clk_dsp/clk_fr            128    274.2    321.8    290.2    329.7   34.0     ok
+   TT     clk_dsp/clk_dac          2096    208.8    258.5    163.5    289.1   45.3     ok
+   TT     clk_dsp/clk_dac_gated       2     67.0     67.0     88.8     88.8   21.7     ok
+   TT     clk_dsp/clk_fr            128    208.8    254.2    226.0    249.4   24.0     ok
+   FF     clk_dsp/clk_dac          2096    174.8    223.0    132.8    246.2   42.0     ok
+   FF     clk_dsp/clk_dac_gated       2     53.4     53.4     70.2     70.2   16.9     ok
+   FF     clk_dsp/clk_fr            128    174.8    219.2    192.2    206.8   18.1     ok
 
 .. end figures
 
@@ -466,32 +469,32 @@ the length is odd. Tie ``scan_en`` and ``scan_mode`` low in functional operation
 .. figures: scan
 
 Chains traced from ``scan_in`` to ``scan_out`` in the final database of run
-signoff_twelfth (6_final.odb and 6_final.spef, sha256 e84f6005c547): 10635 scan
-flops in 16 chains. The clock is that of the first and last flop in functional
-mode.
+signoff_thirteenth (6_final.odb and 6_final.spef, sha256 9fdf170fd9a2): 10635
+scan flops in 16 chains. The clock is that of the first and last flop in
+functional mode.
 
 .. table:: Scan chains
 
-   =====  ================  =====  =================================
-   chain  functional clock  flops  ports
-   =====  ================  =====  =================================
-   0      clk_dac           626    ``scan_in[0]``, ``scan_out[0]``
-   1      clk_dsp           764    ``scan_in[1]``, ``scan_out[1]``
-   2      clk_dsp           764    ``scan_in[2]``, ``scan_out[2]``
-   3      clk_dsp           764    ``scan_in[3]``, ``scan_out[3]``
-   4      clk_fr            78     ``scan_in[4]``, ``scan_out[4]``
-   5      clk_dsp           764    ``scan_in[5]``, ``scan_out[5]``
-   6      clk_dsp           764    ``scan_in[6]``, ``scan_out[6]``
-   7      clk_dac           627    ``scan_in[7]``, ``scan_out[7]``
-   8      clk_dsp           764    ``scan_in[8]``, ``scan_out[8]``
-   9      clk_dsp           764    ``scan_in[9]``, ``scan_out[9]``
-   10     clk_dsp           764    ``scan_in[10]``, ``scan_out[10]``
-   11     clk_dsp           764    ``scan_in[11]``, ``scan_out[11]``
-   12     clk_dsp           764    ``scan_in[12]``, ``scan_out[12]``
-   13     clk_dsp           764    ``scan_in[13]``, ``scan_out[13]``
-   14     clk_dsp           764    ``scan_in[14]``, ``scan_out[14]``
-   15     hclk              136    ``scan_in[15]``, ``scan_out[15]``
-   =====  ================  =====  =================================
+   =====  ======================  =====  =================================
+   chain  functional clock        flops  ports
+   =====  ======================  =====  =================================
+   0      clk_dac                 626    ``scan_in[0]``, ``scan_out[0]``
+   1      clk_dsp                 764    ``scan_in[1]``, ``scan_out[1]``
+   2      clk_dsp                 764    ``scan_in[2]``, ``scan_out[2]``
+   3      clk_dsp                 764    ``scan_in[3]``, ``scan_out[3]``
+   4      clk_fr                  78     ``scan_in[4]``, ``scan_out[4]``
+   5      clk_dsp                 764    ``scan_in[5]``, ``scan_out[5]``
+   6      clk_dsp                 764    ``scan_in[6]``, ``scan_out[6]``
+   7      clk_dsp                 764    ``scan_in[7]``, ``scan_out[7]``
+   8      clk_dac, clk_dac_gated  627    ``scan_in[8]``, ``scan_out[8]``
+   9      clk_dsp                 764    ``scan_in[9]``, ``scan_out[9]``
+   10     clk_dsp                 764    ``scan_in[10]``, ``scan_out[10]``
+   11     clk_dsp                 764    ``scan_in[11]``, ``scan_out[11]``
+   12     clk_dsp                 764    ``scan_in[12]``, ``scan_out[12]``
+   13     clk_dsp                 764    ``scan_in[13]``, ``scan_out[13]``
+   14     clk_dsp                 764    ``scan_in[14]``, ``scan_out[14]``
+   15     hclk                    136    ``scan_in[15]``, ``scan_out[15]``
+   =====  ======================  =====  =================================
 
 .. end figures
 
@@ -506,8 +509,8 @@ was checked for drop with ideal sources on these straps.
 
 .. figures: power
 
-Power of sign-off run ``signoff_twelfth`` on its workload (test=workload, mode
-func, corner TT), in mW, 87.23 mW in all. The domain of an instance is the
+Power of sign-off run ``signoff_thirteenth`` on its workload (test=workload,
+mode func, corner TT), in mW, 87.28 mW in all. The domain of an instance is the
 clock at its clock pins, and cells on no clock are the data path. SRAM figures
 are estimates: the Liberty of the kit's abstract SRAM models, plus the
 specification's power for each SRAM that sign-off adds.
@@ -517,13 +520,13 @@ specification's power for each SRAM that sign-off adds.
    =============================================  =====  ========  =========  =======  =====  =====
    domain                                         cells  internal  switching  leakage  added  total
    =============================================  =====  ========  =========  =======  =====  =====
-   clk_dac                                        1354   0.59      0.24       0.010    -      0.84
+   clk_dac                                        1358   0.58      0.24       0.010    -      0.83
    clk_dac_gated                                  82     0.00      0.00       0.001    -      0.01
-   clk_dsp                                        9983   11.49     3.64       0.058    -      15.19
-   clk_fr                                         100    0.06      0.02       0.001    -      0.08
+   clk_dsp                                        9982   11.49     3.65       0.058    -      15.20
+   clk_fr                                         99     0.06      0.02       0.001    -      0.08
    hclk                                           158    0.05      0.02       0.001    -      0.07
    several clocks (clock generator)               3      0.00      0.00       0.000    -      0.00
-   no clock (data path, repair and hold buffers)  56922  0.86      1.32       0.185    -      2.36
+   no clock (data path, repair and hold buffers)  57639  0.87      1.34       0.187    -      2.40
    ``fakeram_256x128`` (estimate)                 8      21.52     0.04       1.031    40.0   62.59
    ``fakeregfile_128x64`` (estimate)              2      2.83      0.00       0.258    3.0    6.08
    =============================================  =====  ========  =========  =======  =====  =====
@@ -536,7 +539,7 @@ straps, so your grid may drop the rest up to the block's pins.
 
 .. figures: ir
 
-Static IR drop of sign-off run ``signoff_twelfth`` at the power above.
+Static IR drop of sign-off run ``signoff_thirteenth`` at the power above.
 Sign-off's note: static, with ideal supplies: VDD over its 24 pin shapes on M8;
 VSS over its 24 pin shapes on M8.
 
@@ -545,8 +548,8 @@ VSS over its 24 pin shapes on M8.
    =======  =======  ========  =================  ===========================
    rail     block %  block mV  left to the top %  worst cell
    =======  =======  ========  =================  ===========================
-   ``VDD``  0.82     5.76      1.18               ``u_slice0.u_ram1.u_macro``
-   ``VSS``  0.86     6         1.14               ``u_slice0.u_ram1.u_macro``
+   ``VDD``  0.82     5.77      1.18               ``u_slice0.u_ram1.u_macro``
+   ``VSS``  0.89     6.24      1.11               ``sram_clock_6``
    =======  =======  ========  =================  ===========================
 
 .. end figures
@@ -572,9 +575,9 @@ What is not signed off
 
 .. figures: open
 
-Sign-off run ``signoff_twelfth`` gave SIGNOFF PASS on this database: 27 checks
-passed, none failed, and these had nothing to judge: lock, frozen, antenna,
-rebuilt, levels, faults, record.
+Sign-off run ``signoff_thirteenth`` gave SIGNOFF PASS on this database: 27
+checks passed, none failed, and these had nothing to judge: lock, frozen,
+antenna, rebuilt, levels, faults, record.
 
 
 .. end figures

@@ -7,47 +7,49 @@ uncertainty. A dash means that the stage was not reached.
 
 .. table:: Runs
 
-   ================  =======  ============  ======  =======  =======  ========  ======  ===============
-   run               commit   stage         WNS ps  TNS ps   hold ps  overflow  DRC     area um2
-   ================  =======  ============  ======  =======  =======  ========  ======  ===============
-   synth_depth       ecbf9e3  synthesis     -       -        -        -         -       19,656 (D = 3)
-   bench_powerup     cd3d7f2  testbench     -       -        -        -         -       -
-   place_d3          66282ca  placement     +61.7   0.0      -        -         -       9,555 + 11,798
-   cts_first         66282ca  clock tree    -129.0  -585.0   -3.3     -         -       -
-   grt_first         66282ca  global route  -71.8   -3655.0  -495.0   0         -       -
-   drt_first         bd6f35f  detail route  -       -        -        -         0       -
-   signoff_first     bd6f35f  signoff       +11.8   -        -115.0   0         0       -
-   place_stitched    4fbb437  placement     -15.3   -15.3    -        -         -       9,616 + 11,798
-   place_copies      1a69ecd  placement     +164.2  0.0      -        -         -       9,605 + 11,798
-   route_second      3084fb2  global route  +115.2  0.0      -0.02    0         -       -
-   signoff_second    3084fb2  signoff       +102.2  -        +1.6     0         0       11,084 + 11,798
-   cts_sized         -        global route  +45.2   -        -        0         -       -
-   eco_first         21e16c0  post-route    -       -        -        0         0       -
-   signoff_third     21e16c0  signoff       +68.9   -        +1.4     0         0       11,157 + 11,798
-   place_fenced      37fc51f  placement     -43.9   -227.8   -        -         -       -
-   cts_tree          87bb7ac  clock tree    -22.2   -33.6    -        -         -       -
-   grt_fenced        5e6e5c7  global route  -       -        -        2,594     -       -
-   place_density     a51e190  global route  -       -        -        69        -       -
-   cts_balance       c4af1c6  clock tree    +30.0   0.0      -        -         -       -
-   signoff_fourth    c4af1c6  detail route  -3.0    -3.0     +9.6     0         26,686  -
-   eco_incremental   e9bbc5b  post-route    -       -        -        -         -       -
-   signoff_fifth     e78cf45  global route  +116.1  0.0      -12.4    0         -       -
-   eco_in_place      ac8c80d  post-route    -       -        -        -         -       -
-   place_stripes     fde2337  detail route  +23.2   0.0      +9.5     0         0       -
-   signoff_sixth     fde2337  signoff       +25.1   -        +13.9    0         0       10,084 + 11,798
-   eco_keep_guides   4a626d5  post-route    -       -        -        -         0       -
-   signoff_seventh   d961ade  signoff       +29.3   -        +18.0    0         0       10,086 + 11,798
-   cts_cross_pairs   ac489c4  clock tree    +3.5    0.0      -        -         -       -
-   signoff_eighth    ac489c4  signoff       +23.8   -        +20.6    0         0       10,088 + 11,798
-   signoff_ninth     9e80214  signoff       +65.2   -        +12.1    0         0       10,102 + 11,798
-   eco_clip_guard    1c7e881  ECO signoff   +77.9   -        +14.7    0         0       10,113 + 11,798
-   release_repeat    78b1b23  clock tree    -       -        -        -         -       -
-   eco_directed      342b85a  ECO signoff   +72.5   -        +14.8    0         0       10,113 + 11,798
-   signoff_tenth     dd64d22  signoff       +72.5   -        +14.8    0         0       10,113 + 11,798
-   mutants_seeds     ca4f0b7  testbench     -       -        -        -         -       -
-   signoff_eleventh  c920bab  signoff       +81.0   -        +20.2    0         0       10,053 + 11,798
-   signoff_twelfth   e0e3b10  signoff       +81.0   -        +20.2    0         0       10,053 + 11,798
-   ================  =======  ============  ======  =======  =======  ========  ======  ===============
+   ==================  =======  ============  ======  =======  =======  ========  ======  ===============
+   run                 commit   stage         WNS ps  TNS ps   hold ps  overflow  DRC     area um2
+   ==================  =======  ============  ======  =======  =======  ========  ======  ===============
+   synth_depth         ecbf9e3  synthesis     -       -        -        -         -       19,656 (D = 3)
+   bench_powerup       cd3d7f2  testbench     -       -        -        -         -       -
+   place_d3            66282ca  placement     +61.7   0.0      -        -         -       9,555 + 11,798
+   cts_first           66282ca  clock tree    -129.0  -585.0   -3.3     -         -       -
+   grt_first           66282ca  global route  -71.8   -3655.0  -495.0   0         -       -
+   drt_first           bd6f35f  detail route  -       -        -        -         0       -
+   signoff_first       bd6f35f  signoff       +11.8   -        -115.0   0         0       -
+   place_stitched      4fbb437  placement     -15.3   -15.3    -        -         -       9,616 + 11,798
+   place_copies        1a69ecd  placement     +164.2  0.0      -        -         -       9,605 + 11,798
+   route_second        3084fb2  global route  +115.2  0.0      -0.02    0         -       -
+   signoff_second      3084fb2  signoff       +102.2  -        +1.6     0         0       11,084 + 11,798
+   cts_sized           -        global route  +45.2   -        -        0         -       -
+   eco_first           21e16c0  post-route    -       -        -        0         0       -
+   signoff_third       21e16c0  signoff       +68.9   -        +1.4     0         0       11,157 + 11,798
+   place_fenced        37fc51f  placement     -43.9   -227.8   -        -         -       -
+   cts_tree            87bb7ac  clock tree    -22.2   -33.6    -        -         -       -
+   grt_fenced          5e6e5c7  global route  -       -        -        2,594     -       -
+   place_density       a51e190  global route  -       -        -        69        -       -
+   cts_balance         c4af1c6  clock tree    +30.0   0.0      -        -         -       -
+   signoff_fourth      c4af1c6  detail route  -3.0    -3.0     +9.6     0         26,686  -
+   eco_incremental     e9bbc5b  post-route    -       -        -        -         -       -
+   signoff_fifth       e78cf45  global route  +116.1  0.0      -12.4    0         -       -
+   eco_in_place        ac8c80d  post-route    -       -        -        -         -       -
+   place_stripes       fde2337  detail route  +23.2   0.0      +9.5     0         0       -
+   signoff_sixth       fde2337  signoff       +25.1   -        +13.9    0         0       10,084 + 11,798
+   eco_keep_guides     4a626d5  post-route    -       -        -        -         0       -
+   signoff_seventh     d961ade  signoff       +29.3   -        +18.0    0         0       10,086 + 11,798
+   cts_cross_pairs     ac489c4  clock tree    +3.5    0.0      -        -         -       -
+   signoff_eighth      ac489c4  signoff       +23.8   -        +20.6    0         0       10,088 + 11,798
+   signoff_ninth       9e80214  signoff       +65.2   -        +12.1    0         0       10,102 + 11,798
+   eco_clip_guard      1c7e881  ECO signoff   +77.9   -        +14.7    0         0       10,113 + 11,798
+   release_repeat      78b1b23  clock tree    -       -        -        -         -       -
+   eco_directed        342b85a  ECO signoff   +72.5   -        +14.8    0         0       10,113 + 11,798
+   signoff_tenth       dd64d22  signoff       +72.5   -        +14.8    0         0       10,113 + 11,798
+   mutants_seeds       ca4f0b7  testbench     -       -        -        -         -       -
+   signoff_eleventh    c920bab  signoff       +81.0   -        +20.2    0         0       10,053 + 11,798
+   signoff_twelfth     e0e3b10  signoff       +81.0   -        +20.2    0         0       10,053 + 11,798
+   reset_read          cecad09  testbench     -       -        -        -         -       -
+   signoff_thirteenth  1030204  signoff       +119.9  -        +8.8     0         0       10,144 + 11,798
+   ==================  =======  ============  ======  =======  =======  ========  ======  ===============
 
 Runs ``cts_first``, ``grt_first``, ``drt_first`` and ``signoff_first`` start from the placement of
 ``place_d3`` and use the stage scripts as committed in bd6f35f.
@@ -130,3 +132,16 @@ Runs ``signoff_eleventh`` and ``signoff_twelfth`` are release 1.2, laid out
 anew on the 4.987:1 die: the first in the working build, the second one
 ``make signoff`` in a clean clone, with the same final database. The second
 gave SIGNOFF PASS (its record).
+
+Run ``reset_read`` ran the bench against the handshake receivers of release
+1.2 and of release 1.3, with the new case ``reset_read``, and three faults
+against the rule that an acknowledge two or more ticks after the close
+expects ERROR (its record).
+
+Run ``signoff_thirteenth`` is release 1.3, laid out anew in one ``make
+signoff`` in a clean clone made at cecad09. Its first sign-off run failed in
+gate-level simulation, on a bench that judged forwarded clocks too early
+after power-up. The clone was brought to the bench fix of 1030204, and the
+sign-off run on the same database gave SIGNOFF PASS. Hold read +4.1 ps at FF
+(its record); the hold column gives SS.
+

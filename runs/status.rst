@@ -4,6 +4,66 @@ Helvite-DPD status by release
 This page keeps the long status lists that the README summarizes. Each figure
 names the run that made it, and each run has its record in this folder.
 
+Release 1.3
+-----------
+
+Release 1.3 is the RTL of release 1.2 with handshake receivers that keep
+their read data and error from one act to the next, through their own reset
+(design review DR-30), laid out anew on the same die. Run
+``signoff_thirteenth`` (``runs/signoff_thirteenth.rst``), one ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone, first failed in gate-level
+simulation on a bench defect, and after the bench fix gave
+
+::
+
+    SIGNOFF PASS helvite_dpd: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+on the same database, with every own check passing.
+
+Closed for release 1.3, each with its run:
+
+- An access that completes with OKAY returns the response that its receiver
+  gave when it acted, whenever ``rst_n`` falls. Bench case ``reset_read``
+  pulls ``rst_n`` low at eight points around the acknowledge of seven kinds
+  of access and passes on release 1.3. The receivers of release 1.2 fail it
+  in 14 falls, and one refused ``PATTERN`` read of ``reset_response`` with
+  them (``runs/reset_read.rst``).
+- The model now checks every access that ``rst_n`` may cut from the tick of
+  the receiver's acknowledge (test plan, section Accesses that rst_n may
+  cut). Its rule that an acknowledge two or more ticks after the close
+  expects ERROR was seen to fail on a slave fault.
+- The bench judges forwarded clocks from 70 ns, after the latest power-up
+  pulse that a random start allows, and the specification and the
+  integration guide state those pulses.
+- Setup +119.9 ps at SS and hold +5.0 ps at FF in ``func``, +4.1 ps in
+  ``shift``. Utilization 54.76%, SLVT share 18.38%, ``clk_dsp`` insertion
+  delay 335.9 of 350 ps, ``clk_dsp``/``clk_dac`` 58.5 of 80 ps at SS.
+
+Open in release 1.3:
+
+- Hold at FF is thin: +5.0 ps in ``func`` and +4.1 ps in ``shift``, on top
+  of the 8 ps hold uncertainty.
+- ``clk_dac`` insertion delay is 400.8 ps of 420 at SS, and ``clk_dsp``
+  335.9 of 350.
+- The three mutant survivors (9, 98, 110) remain, and the 17 survivors of the
+  extra draws (``runs/mutants_seeds.rst``) still need better tests. No mutant
+  of the default draw lies in the receivers' response registers.
+- The model places the slot of one ``dr2_reset`` table write three ticks
+  after the close, where the engine's slot comes one tick after it, so that
+  expectation is stricter than the rule (``runs/reset_read.rst``).
+- The receivers' response registers are X in simulation until their first
+  act. The slave copies them only while it waits for an acknowledge.
+- At power-up ``fr_clk``, ``mon_clk`` and ``dac_clk`` can pulse before the
+  sequencer has stopped, up to the 68th ``clk_dsp`` edge. This is stated in
+  the integration guide and not changed in the design.
+- A ``rst_n`` fall inside a setup window is shown by the formal run only, and
+  the formal receivers are abstract models at ``hclk`` edges.
+- Review rows ECO-6, ECO-10, ECO-14 and ECO-19 stay open. ECO-7 applies to
+  release 1.1 alone.
+- The placement and tree stages end with ``optimize_mirroring``, whose ties
+  can fall either way from run to run (``runs/release_repeat.rst``).
+
 Release 1.2
 -----------
 
