@@ -166,7 +166,7 @@ plan, DR-15 to DR-23 from reading the routed design and its records, DR-24 to DR
      - Both handshake receivers cleared their read data and error with their reset. The slave's acknowledge flops show an acknowledge taken before that reset for up to two more ``hclk`` edges, and the slave sees the lane reset only from the third edge after the fall, so a read could complete with OKAY and 0, and a ``PATTERN`` access outside load mode with OKAY.
      - high
      - The receivers hold their read data and error from the act until the next act, and their reset leaves them alone (specification, section Register handshakes). Synthesis folds the engine's response multiplexer into a reset that acts only while enabled, which the flow turns back into data before clock gating, so the gate check stays strict for every other register.
-     - Bench case ``reset_read`` (56 falls of ``rst_n`` from 0.85 ns before to 6.15 ns after the acknowledge of seven kinds of access), which the receivers of release 1.2 fail 14 times, and the model's checks on every access that ``rst_n`` may cut (``runs/reset_read.rst``).
+     - Bench case ``reset_read`` (56 falls of ``rst_n`` from 0.85 ns before to 6.15 ns after the acknowledge of seven kinds of access), which the receivers of release 1.2 fail 14 times, and the model's checks on every access that ``rst_n`` may cut (``runs/reset_read.rst``). The case passes at gate level on the layout of release 1.3 from every start (run ``signoff_thirteenth``).
 
 Release 1.1: clip guard
 -----------------------

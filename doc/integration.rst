@@ -343,7 +343,7 @@ if you don't), and load only that corner's libraries and the matching SPEF:
 
 Read this way, the netlist gives the same slack as the database with the
 project's constraints, and in functional mode the same worst slack at SS, TT
-and FF as sign-off run ``signoff_twelfth`` (the *all paths* rows below). In a flat top you will have to read
+and FF as sign-off run ``signoff_thirteenth`` (the *all paths* rows below). In a flat top you will have to read
 the SPEF with ``-path`` set to the block's instance, and carry over the
 generated clocks on the clock generator's mux outputs, the forwarded clocks,
 the case values on ``scan_mode`` and ``scan_en`` and the exceptions, with the
@@ -463,7 +463,7 @@ length of each chain. The shift simulation (``make scan-sim
 SCAN_ODB=build/flow/results/6_final.odb``) shifts a pattern through all 16
 chains of the final netlist, hold and clock buffers included, in Verilator
 with the kit's cell models, without delays. On the netlist of run
-``signoff_twelfth`` it returned the pattern from every chain, inverted where
+``signoff_thirteenth`` it returned the pattern from every chain, inverted where
 the length is odd. Tie ``scan_en`` and ``scan_mode`` low in functional operation.
 
 .. figures: scan

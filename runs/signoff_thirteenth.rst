@@ -66,7 +66,7 @@ Figures
           shift  SS +539.7 ps  TT +975.8 ps   FF +1215.4 ps
    hold   func   SS +8.8 ps    TT +6.0 ps     FF +5.0 ps
           shift  SS +8.5 ps    TT +5.6 ps     FF +4.1 ps
-   output hold at FF: dac_data +13.8 ps
+   output hold at FF: dac_data +13.8 ps; AHB inputs +9.6 ps (hand-off views)
    signal slew at SS 0.291 ns worst (0.32); capacitance 12.3 fF worst (23.04)
    clock-pin slew at TT 51.4 ps worst (60)
    port skew at SS: clk_dac 20.6 ps (100), clk_fr 15.9 (200), hclk 25.3 (250)
@@ -104,8 +104,31 @@ part of the placement stamp, so both reran the stages from global placement
 at other thread counts, into the same folders. They were stopped at 14:43.
 Every file that the sign-off run and the own checks read (``1_synth.v`` and
 ``6_final.*``, written by 13:50) was left as it was, and a copy of them was
-kept. The hand-off views were written from that copy, and the build was
-restored by ``make final THREADS=8`` before the scan simulation.
+kept (``6_final.odb`` sha256 9fdf170fd9a2). ``make final THREADS=8`` then
+rebuilt global placement (14:43 to 14:46), but it found the placement,
+tree and global-route stamps equal to their inputs and would have gone on
+from the other runs' placement. A stamp records a stage's inputs, not which
+run wrote its output, so two makes in one build can leave an output that its
+stamp does not describe. The stages from placement on were cleared, and
+``make final THREADS=8`` rebuilt them from 14:48 to 16:04. The rebuild wrote
+the same ``6_final.odb``, ``6_final.def`` and ``6_final.v``, byte for byte,
+and a GDS and a SPEF that differ from the copy only in their date records.
+
+From the copy, ``make handoff`` (with ``HANDOFF_RESULTS`` set to it) wrote
+every view and read it back (``handoff_check: 0 failed``), ``make
+handoff-negative`` refused its dropped pin and its moved slack, and ``make
+handoff-doc`` renewed the integration guide's tables. ``make scan-sim`` on
+the copy, with the chain report of the rebuilt global placement, returned
+the pattern from all 16 chains (chain 8 has 627 flops and returns it
+inverted, chain 15 136 ``hclk`` flops)::
+
+   scan-sim: PASS, all 16 chains return the pattern after their length (964 cycles)
+
+``signoff run signoff/helvite_dpd.toml --release`` in the clone at 5ec2724,
+on the rebuilt database and the renewed ``runs/signoff.csv``, gave
+``SIGNOFF PASS helvite_dpd: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults`` (16:07 to 16:32 UTC), with ``record`` 18
+of 18.
 
 Not run: the formal runs (``make -C tb/formal all``) are not part of ``make
 signoff``. The ``load`` run was last run on the working tree of cecad09

@@ -19,7 +19,10 @@ simulation on a bench defect, and after the bench fix gave
     SIGNOFF PASS helvite_dpd: 27 passed; not applicable: lock, frozen,
     antenna, rebuilt, levels, faults, record
 
-on the same database, with every own check passing.
+on the same database, with every own check passing. On that database and
+the renewed ``runs/signoff.csv``, ``signoff run signoff/helvite_dpd.toml
+--release`` gave ``SIGNOFF PASS helvite_dpd: 28 passed`` with the release
+bars met (``record`` 18 of 18).
 
 Closed for release 1.3, each with its run:
 
@@ -62,7 +65,12 @@ Open in release 1.3:
 - Review rows ECO-6, ECO-10, ECO-14 and ECO-19 stay open. ECO-7 applies to
   release 1.1 alone.
 - The placement and tree stages end with ``optimize_mirroring``, whose ties
-  can fall either way from run to run (``runs/release_repeat.rst``).
+  can fall either way from run to run (``runs/release_repeat.rst``). A
+  rebuild of release 1.3 from global placement at 8 threads gave the same
+  final database.
+- A stage's stamp records its inputs, not which run wrote its output, so two
+  makes in one build can leave an output that its stamp does not describe
+  (``runs/signoff_thirteenth.rst``, section After the run).
 
 Release 1.2
 -----------
