@@ -103,7 +103,8 @@ pictures), GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
 This is what `.ci/run` calls. It runs `signoff run signoff/helvite_dpd.toml
 --only lock,design,bench,coverage,mutants`, then the flow through global
 placement with `signoff run --early`, the floorplan check and the negative
-runs (`make ci-flow`), in about 7 minutes (`.ci/run` on a clean clone, 6 min 18 s).
+runs (`make ci-flow`), in about 11 minutes (`.ci/run` on a clean clone of
+v1.3 with nothing else running, 11 min 17 s).
 
 - `make signoff` builds the design to GDS, runs `signoff run` on the final
   database and the project's own checks (`make targets-check`);
